@@ -1,0 +1,207 @@
+.. ===========================================================================
+   design_review.rst
+   Review findings of the plan and their cover
+   ===========================================================================
+
+==========================
+Maracayo-CKC Design Review
+==========================
+
+1 Findings
+==========
+
+The plan of Maracayo-CKC was reviewed before design work, with only the
+requirements and the plan as input, and a second time after the first fixes.
+Each finding below is a failing case worked through the plan, with its
+severity, the fix made to the design and the testbench run (``+test=`` of
+``tb/maracayo_ckc_tb.sv``) or flow run that covers it. Findings 1 to 11 come
+from the first review and 12 to 16 from the second. Section numbers refer to
+Maracayo-CKC Specification unless another document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A trial pass granted while the input and syndrome stages were empty
+       still met the next line in the erasure stage, and both needed the lanes
+       at edge 5. With an in-order feeder, arrivals at cycles 0, 3, 5, 8, 10
+       and 13 gave a 17-cycle read, and random gaps of 2 to 4 cycles gave 21
+       cycles with 10 lines in flight for 7 line-buffer entries.
+     - high
+     - Lane slots. An inline line reserves its slots in cycle 1 and never
+       waits. Trial words take only free slots, TW at a time from a feeder
+       register and into an accumulator of their own (section 5).
+     - ``test=trial_mix``: a line in trials while clean lines arrive at random
+       gaps of 2 to 4 cycles and at cycles 0, 2, 5, 8, 10, 13. Every clean line
+       within 16 cycles, none lost, data checked.
+   * - 2
+     - With 4 lanes a stream at one line every two cycles leaves no free slot,
+       and a single queued line did not raise the flag. Its tag did not come
+       back.
+     - high
+     - The flag also rises when trial work has been pending for 32 cycles
+       with no trial group issued (section 9).
+     - ``test=starvation``: one failing line in a full-rate stream and a
+       scheduler that obeys the flag. The flag rises after 32 cycles without
+       an issue and the line returns.
+   * - 3
+     - A line with failed device 5 and passes issued every two cycles. The
+       last pass was issued before the compare of hypothesis 5, the next
+       queue head was loaded into the trial register, and the match returned
+       the next line's data under the first line's tag.
+     - high
+     - The trial register is loaded again only after all passes of its line
+       has reached the compare register and its completion has been handed
+       over. A match stops the pick and holds the register (section 6).
+     - ``test=back_to_back``: consecutive failing lines with failed devices 4
+       to 8. Data, tag, status and device checked for each.
+   * - 4
+     - A key write's toggle was in the synchronizer when the core reset fell.
+       Both sides then saw no change, and the ring reported the write done
+       while the core kept the old key. A ring reset with the toggle at 1 made
+       the core load the ring's reset values during traffic.
+     - high
+     - Four-phase handshakes, each reset synchronized into the other domain
+       where it resets that end of each handshake. An interrupted transfer is
+       not applied, and a request or acknowledge from before a reset is
+       ignored until seen low (sections 10 and 11).
+     - ``test=resets``: each reset alone in the middle of a key write and of
+       a snapshot. Key in force checked through MAC results, STATUS checked.
+   * - 5
+     - Neither reset cleared the core's configuration copies. After power-on
+       with no ring write, the threshold and ``queue_almost_full`` were
+       unknown in four-state simulation, and the hints and key were random.
+     - high
+     - The core reset loads the copies with their reset values and the core
+       fetches the configuration from the ring. The flag stays high until it
+       is loaded with ENABLE set (section 10).
+     - Four-state reset check: no control output unknown after reset.
+       ``test=resets``.
+   * - 6
+     - A completion that found the return buffer full had no outcome, since
+       inline lines cannot wait. After a short ``cr_ready`` stall at full rate
+       the single-port FIFO drained at 1 - 2/T = 0, and all later reads stayed
+       at 18 to 32 cycles.
+     - medium
+     - A completion that finds the FIFO full is dropped, counted as an
+       overflow and sets the sticky bit. A 2-line output stage absorbs stalls
+       of up to 2 cycles at full rate. The 16-cycle limit holds for lines that
+       find the return path empty, and the drain rate is stated (section 8).
+     - ``test=stalls``: ``cr_ready`` stalls at full rate, no line lost, order
+       as specified. ``test=overflow`` with a scheduler that ignores the flag.
+   * - 7
+     - The threshold counted only queue entries. With every line failing at
+       one every two cycles and a scheduler that stops 10 lines after the
+       flag, the 7 lines in the pipeline and the flag's register cycle overflowed
+       the 64-entry queue by 8.
+     - medium
+     - Both occupancies count the inline lines in flight, and the reset
+       threshold is 64 - 10 - 2 = 52 (section 9).
+     - ``test=overflow``: every line failing and a scheduler that stops 10
+       lines after the flag. No overflow.
+   * - 8
+     - A read in the first cycle after ``rst_n`` rose was sampled while the
+       synchronized reset still held the input register, and was dropped
+       although the plan said it was decoded. A ring frame in the first
+       ``ring_clk`` cycles was dropped in the same way.
+     - medium
+     - The core reset ends at the ports in the first cycle with
+       ``queue_almost_full`` low. The ring node takes frames from the fourth
+       ``ring_clk`` cycle after ``ring_rst_n`` rises (Maracayo-CKC Interface,
+       section 10).
+     - ``test=resets``: a read in the first cycle with the flag low.
+       ``test=ring``: a frame in the fourth ``ring_clk`` cycle.
+   * - 9
+     - The single stage budget of 760 ps left out clock skew, clock OCV, the
+       enable setup of clock gates and the SRAM timing. Recomputed, flip-flop
+       to flip-flop is about 730 ps, into a gate enable 665 ps, from an SRAM
+       580 ps and into an SRAM 705 ps.
+     - medium
+     - Four path classes with a 30 ps skew target replace the single figure
+       (section 15).
+     - First placement run (``runs/``): timing at SS with scan flops, clock
+       gates, 5% OCV and uncertainty, reported by path class.
+   * - 10
+     - Five 64x256 and the 64x28 in one north row took 181 um of the 242 um
+       edge, and each 64x256 needs about 12 um of pin channel, which left
+       nothing for halos, hold buffers or the gap between the groups.
+     - medium
+     - Four 64x256 in the north row, 4 x (33.25 + 12) = 181 um with their
+       channels, trial queue 2 on the east edge, the 64x28 south of return
+       data 1, hold buffers south of the macros, nets allowed over the macros
+       on M5 to M7 (section 13).
+     - First floorplan run (``runs/``): the row's width against the edge and
+       global-route overflow near the macro pins.
+   * - 11
+     - A line with zero syndromes and a failing MAC took a queue entry and
+       nine passes that cannot change it.
+     - low
+     - Such a line is returned poisoned inline (section 3).
+     - ``test=devices``: a MAC-only corruption that leaves the syndromes
+       zero.
+   * - 12
+     - At full rate the last failing line was not retried once it had moved
+       from the queue into the trial register, because the starvation rule
+       looked at the queue only.
+     - high
+     - Trial work is pending while the queue holds a line, a line is on its
+       way to the trial register or the trial register has passes left to
+       issue. The condition holds until the last pass has issued (section 9).
+     - ``test=starvation``: the failing line is the last one queued.
+   * - 13
+     - An asynchronously asserted reset reached running synchronous logic
+       through D inputs at different times, so a core reset could, for
+       example, leave the ring's end of a handshake half reset.
+     - high
+     - Two plain flops follow each reset synchronizer, so the internal reset
+       is synchronous at both assertion and release (section 10).
+     - Reset check and scan shift check. ``test=resets``.
+   * - 14
+     - A ring reset after the core had applied a transfer showed the transfer
+       as not done, so software could not tell which configuration was in
+       force.
+     - medium
+     - A transfer is applied wholly or not at all, and GENERATION, read by a
+       snapshot, toggles at each applied transfer (Maracayo-CKC Interface,
+       section 10).
+     - ``test=resets``: a ring reset in the middle of a key write, followed
+       by a snapshot.
+   * - 15
+     - Clearing ENABLE during traffic had no stated effect on reads already
+       sent, and no unit owned the rule that the key changes only while no
+       line is in flight.
+     - medium
+     - Clearing ENABLE raises the flag while reads are still accepted and
+       answered. The core refuses a key change unless it is disabled and idle,
+       and a snapshot reports IDLE (section 11).
+     - ``test=ring``: the key change procedure during traffic.
+   * - 16
+     - After a ring reset the node could take the middle of a frame as the
+       start of a new one.
+     - medium
+     - Frames are exactly three bytes, with ``ring_in_valid`` high through a
+       frame and low between frames. After a reset the node ignores input
+       until ``ring_in_valid`` has been low, and a frame of any other length is
+       not served as a write (Maracayo-CKC Interface, section 7).
+     - ``test=ring``: a frame cut by a ring reset, and frames of 2 and 4
+       bytes.
+
+
+2 Checked and found to close
+============================
+
+The reviews also recomputed the following and found them to close: the bit
+formats, the ring crossings in normal use, area and instance count, the south
+and west pin counts, the port budgets including ``cr_ready`` into the output
+stage, two PRINCE rounds per lane stage, the syndrome tree, the match action
+into the clock-gate enables, the nominal latency and line-buffer depth, and
+the static IR drop with M9 straps at a pitch of 20 um or less.
+
+A later change to the architecture is reviewed in the same way and added to
+this table.
