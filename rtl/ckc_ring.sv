@@ -195,11 +195,15 @@ module ckc_ring (
       enable    <= 1'b0;
       clear     <= 1'b0;
     end else begin
-      if (config_write && address[6:3] == 4'h0) begin
-        key0[{address[2:0], 3'b000} +: 8] <= write_data;
-      end
-      if (config_write && address[6:3] == 4'h1) begin
-        key1[{address[2:0], 3'b000} +: 8] <= write_data;
+      // One decode per key byte. The synthesis front end loses the writes of a
+      // part-select whose base is the register address, so none is used here.
+      for (int index = 0; index < 8; index++) begin
+        if (config_write && address == 7'(index)) begin
+          key0[8*index +: 8] <= write_data;
+        end
+        if (config_write && address == 7'(8 + index)) begin
+          key1[8*index +: 8] <= write_data;
+        end
       end
       if (config_write && address[6:2] == 5'h04) begin
         hint[address[1:0]] <= write_data[4:0];
