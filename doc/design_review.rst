@@ -15,8 +15,11 @@ requirements and the plan as input, and a second time after the first fixes.
 Each finding below is a failing case worked through the plan, with its
 severity, the fix made to the design and the testbench run (``+test=`` of
 ``tb/maracayo_ckc_tb.sv``) or flow run that covers it. Findings 1 to 11 come
-from the first review and 12 to 16 from the second. Section numbers refer to
-Maracayo-CKC Specification unless another document is named.
+from the first review and 12 to 16 from the second. Findings 17 and 18 are
+counterexamples of the Murphi models of the trial and return rules, which
+changed the design in the same way (Maracayo-CKC Specification, section
+17.3). Section numbers refer to Maracayo-CKC Specification unless another
+document is named.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +40,9 @@ Maracayo-CKC Specification unless another document is named.
      - Lane slots. An inline line reserves its slots in cycle 1 and never
        waits. Trial words take only free slots, TW at a time from a feeder
        register and into an accumulator of their own (section 5).
-     - ``test=trial_mix``: a line in trials while clean lines arrive at random
-       gaps of 2 to 4 cycles and at cycles 0, 2, 5, 8, 10, 13. Every clean line
-       within 16 cycles, none lost, data checked.
+     - ``test=trials``: failing lines in trials while clean lines arrive at
+       random gaps of 2 to 4 cycles and at cycles 0, 2, 5, 8, 10, 13. Every
+       line decided inline within 16 cycles, none lost, data checked.
    * - 2
      - With 4 lanes a stream at one line every two cycles leaves no free slot,
        and a single queued line did not raise the flag. Its tag did not come
@@ -57,10 +60,11 @@ Maracayo-CKC Specification unless another document is named.
        the next line's data under the first line's tag.
      - high
      - The trial register is loaded again only after all passes of its line
-       has reached the compare register and its completion has been handed
-       over. A match stops the pick and holds the register (section 6).
-     - ``test=back_to_back``: consecutive failing lines with failed devices 4
-       to 8. Data, tag, status and device checked for each.
+       have reached the compare register and its completion has been handed
+       over. A match stops the pick and the register stays held (section 6).
+     - ``test=devices``: back-to-back failing lines with failed devices 4
+       to 8. Data, tag, status and device checked for each. Model run
+       ``sequencer``.
    * - 4
      - A key write's toggle was in the synchronizer when the core reset fell.
        Both sides then saw no change, and the ring reported the write done
@@ -71,8 +75,9 @@ Maracayo-CKC Specification unless another document is named.
        where it resets that end of each handshake. An interrupted transfer is
        not applied, and a request or acknowledge from before a reset is
        ignored until seen low (sections 10 and 11).
-     - ``test=resets``: each reset alone in the middle of a key write and of
-       a snapshot. Key in force checked through MAC results, STATUS checked.
+     - ``test=core_reset`` and ``test=ring_reset``: each reset alone in the
+       middle of a key write and of a snapshot. Key in force checked through
+       MAC results, STATUS checked.
    * - 5
      - Neither reset cleared the core's configuration copies. After power-on
        with no ring write, the threshold and ``queue_almost_full`` were
@@ -81,8 +86,9 @@ Maracayo-CKC Specification unless another document is named.
      - The core reset loads the copies with their reset values and the core
        fetches the configuration from the ring. The flag stays high until it
        is loaded with ENABLE set (section 10).
-     - Four-state reset check: no control output unknown after reset.
-       ``test=resets``.
+     - ``test=registers``: power-on values, the flag high until ENABLE is
+       loaded, no control output unknown. ``test=core_reset``: the fetch
+       after a core reset.
    * - 6
      - A completion that found the return buffer full had no outcome, since
        inline lines cannot wait. After a short ``cr_ready`` stall at full rate
@@ -103,7 +109,7 @@ Maracayo-CKC Specification unless another document is named.
      - medium
      - Both occupancies count the inline lines in flight, and the reset
        threshold is 64 - 10 - 2 = 52 (section 9).
-     - ``test=overflow``: every line failing and a scheduler that stops 10
+     - ``test=throttle``: every line failing and a scheduler that stops 10
        lines after the flag. No overflow.
    * - 8
      - A read in the first cycle after ``rst_n`` rose was sampled while the
@@ -115,8 +121,8 @@ Maracayo-CKC Specification unless another document is named.
        ``queue_almost_full`` low. The ring node takes frames from the fourth
        ``ring_clk`` cycle after ``ring_rst_n`` rises (Maracayo-CKC Interface,
        section 10).
-     - ``test=resets``: a read in the first cycle with the flag low.
-       ``test=ring``: a frame in the fourth ``ring_clk`` cycle.
+     - ``test=core_reset``: a read in the first cycle with the flag low.
+       ``test=ring_reset``: the first frame after the ring reset.
    * - 9
      - The single stage budget of 760 ps left out clock skew, clock OCV, the
        enable setup of clock gates and the SRAM timing. Recomputed, flip-flop
@@ -125,8 +131,9 @@ Maracayo-CKC Specification unless another document is named.
      - medium
      - Four path classes with a 30 ps skew target replace the single figure
        (section 15).
-     - First placement run (``runs/``): timing at SS with scan flops, clock
-       gates, 5% OCV and uncertainty, reported by path class.
+     - Flow run through global placement (``make flow-place-gp``, then
+       ``make early``, in CI): timing at SS with scan flops, clock gates, 5%
+       OCV and uncertainty. Final timing in ``make signoff``.
    * - 10
      - Five 64x256 and the 64x28 in one north row took 181 um of the 242 um
        edge, and each 64x256 needs about 12 um of pin channel, which left
@@ -136,8 +143,9 @@ Maracayo-CKC Specification unless another document is named.
        channels, trial queue 2 on the east edge, the 64x28 south of return
        data 1, hold buffers south of the macros, nets allowed over the macros
        on M5 to M7 (section 13).
-     - First floorplan run (``runs/``): the row's width against the edge and
-       global-route overflow near the macro pins.
+     - Flow run through global placement with ``make floorplan-check`` (in
+       CI): macro count, orientation with pins to the west, halos, outline.
+       Routing near the macro pins in ``make signoff``.
    * - 11
      - A line with zero syndromes and a failing MAC took a queue entry and
        nine passes that cannot change it.
@@ -152,8 +160,10 @@ Maracayo-CKC Specification unless another document is named.
      - high
      - Trial work is pending while the queue holds a line, a line is on its
        way to the trial register or the trial register has passes left to
-       issue. The condition holds until the last pass has issued (section 9).
-     - ``test=starvation``: the failing line is the last one queued.
+       issue. The condition holds until the line's final group has issued
+       (section 9).
+     - ``test=starvation``: the failing line is already in the trial
+       register, with passes left, when the stream starts.
    * - 13
      - An asynchronously asserted reset reached running synchronous logic
        through D inputs at different times, so a core reset could, for
@@ -161,7 +171,8 @@ Maracayo-CKC Specification unless another document is named.
      - high
      - Two plain flops follow each reset synchronizer, so the internal reset
        is synchronous at both assertion and release (section 10).
-     - Reset check and scan shift check. ``test=resets``.
+     - ``test=core_reset`` and ``test=ring_reset``: each reset alone in
+       traffic, during a key write and during a snapshot.
    * - 14
      - A ring reset after the core had applied a transfer showed the transfer
        as not done, so software could not tell which configuration was in
@@ -170,8 +181,8 @@ Maracayo-CKC Specification unless another document is named.
      - A transfer is applied wholly or not at all, and GENERATION, read by a
        snapshot, toggles at each applied transfer (Maracayo-CKC Interface,
        section 10).
-     - ``test=resets``: a ring reset in the middle of a key write, followed
-       by a snapshot.
+     - ``test=ring_reset``: a ring reset at four delays after an APPLY,
+       then the key in force and GENERATION checked.
    * - 15
      - Clearing ENABLE during traffic had no stated effect on reads already
        sent, and no unit owned the rule that the key changes only while no
@@ -180,7 +191,8 @@ Maracayo-CKC Specification unless another document is named.
      - Clearing ENABLE raises the flag while reads are still accepted and
        answered. The core refuses a key change unless it is disabled and idle,
        and a snapshot reports IDLE (section 11).
-     - ``test=ring``: the key change procedure during traffic.
+     - ``test=registers``: a refused key change while enabled, a key change
+       refused with lines in flight and applied once idle.
    * - 16
      - After a ring reset the node could take the middle of a frame as the
        start of a new one.
@@ -189,8 +201,27 @@ Maracayo-CKC Specification unless another document is named.
        frame and low between frames. After a reset the node ignores input
        until ``ring_in_valid`` has been low, and a frame of any other length is
        not served as a write (Maracayo-CKC Interface, section 7).
-     - ``test=ring``: a frame cut by a ring reset, and frames of 2 and 4
-       bytes.
+     - ``test=ring_reset``: a frame cut by a ring reset.
+       ``test=registers``: frames of 2 and 4 bytes.
+   * - 17
+     - Failing lines queued for trials while ``cr_ready`` is held low, and a
+       scheduler that obeys the flag. The return term did not count the trial
+       queue, so the queued lines later found the return FIFO full and were
+       dropped.
+     - high
+     - The return occupancy counts the trial queue's entries, and THRESHOLD
+       is at most min(64, 64 + 2) - 10 - 2 (section 9).
+     - Model runs ``messages_flow`` and ``messages_flow_queue``.
+       ``test=stalls``: a 200-cycle stall under a mixed load with no line
+       lost.
+   * - 18
+     - One failing line at full rate. In the cycle between the queue read and
+       the load of the trial register neither the queue nor the trial
+       register counted as trial work, so the starvation count restarted and
+       the line waited longer than the 32 cycles of the rule.
+     - medium
+     - A queue read in flight counts as pending trial work (section 9).
+     - Model run ``messages_starvation``. ``test=starvation``.
 
 
 2 Checked and found to close

@@ -133,7 +133,8 @@ Each instance is brought up as follows:
    for at least 40 ns, with ``scan_en`` and ``test_mode`` low.
 2. Release both resets, in either order.
 3. Poll STATUS until CFG_BUSY is 0 and CFG_DONE is 1. The core has then
-   fetched the ring's reset values. Register writes are ignored until it has.
+   fetched the ring's registers. Register writes are ignored while the fetch
+   runs.
 4. Write KEY0 and KEY1, HINT0 to HINT3 for ranks with a known failed device,
    and THRESHOLD when it differs from 52.
 5. Write CONTROL = 0x03 (ENABLE and APPLY), or 0x0B to clear the counters as

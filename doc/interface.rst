@@ -106,8 +106,9 @@ A line is transferred at each rising edge of ``clk`` at which ``cr_valid`` and
 ``cr_valid`` stays high and ``cr_tag``, ``cr_status``, ``cr_device`` and
 ``cr_data`` hold their values. ``cr_valid`` does not depend on ``cr_ready`` in
 the same cycle, and ``cr_ready`` may be high or low in any cycle. The other
-``cr_*`` outputs have meaning only while ``cr_valid`` is high. A core reset
-withdraws a line that is offered and not yet taken.
+``cr_*`` outputs have meaning only while ``cr_valid`` is high. They have no
+reset and are unknown after power-on until the first line is offered. A core
+reset withdraws a line that is offered and not yet taken.
 
 Lines leave in completion order, one a cycle at most. Lines decided inline
 keep their arrival order. Lines that go through trials keep the order in which
@@ -115,10 +116,11 @@ they entered the trial queue and leave when their trials end. The order
 between the two groups is therefore free and ``cr_tag`` identifies each line.
 
 At one line every two cycles, a ``cr_ready`` stall of up to 2 cycles leaves
-the latency of later lines at 14 cycles. A longer stall can send lines through
-the return FIFO, which adds at least 2 cycles, and the FIFO drains at
-1 - 2/T lines a cycle for arrivals every T cycles (Maracayo-CKC
-Specification, section 8).
+the latency of later lines at 14 cycles. A stall of 3 cycles that begins while
+a line is offered, or any longer stall, sends lines through the return FIFO,
+which adds at least 2 cycles, and the FIFO drains at 1 - 2/T lines a cycle for
+arrivals every T cycles (Maracayo-CKC Specification, section 8). The block
+holds 66 completed lines, 64 in the FIFO and 2 in the output stage.
 
 
 6 Flow control
@@ -138,12 +140,18 @@ them in cycle t. The scheduler must keep these rules:
 The threshold (reset value 52) is derived from rule 3, and a scheduler that
 keeps the rules causes no overflow at that threshold.
 
+Every line between the input register and the output port counts against
+THRESHOLD on the return side, including the lines in the trial queue. For
+example, with ``cr_ready`` held low and a stream at one line every two cycles
+from cycle a0, the flag is first high in cycle a0 + 2T + 2 for THRESHOLD T.
+
 The flag also rises when trial work has been pending for 32 consecutive cycles
-with no trial group issued, and it then stays high until the line in the trial
-register has issued its last pass. For example, with 4 lanes and an unbroken
-stream at one line every two cycles, the flag is high by cycle 46 of a line
-that goes to the trial queue, because the line enters the queue at edge 14 and
-no trial group can issue.
+with no trial group issued, and it then stays high until the last group of the
+line in the trial register has issued or no trial work is pending. For
+example, with 4 lanes and an unbroken stream at one line every two cycles, the
+flag is high by cycle 46 of a line that goes to the trial queue, because the
+line enters the queue at edge 14 and no trial group can issue. With 5 lanes
+trials never starve.
 
 When the scheduler breaks the rules, the outcomes are as follows.
 
@@ -156,7 +164,9 @@ When the scheduler breaks the rules, the outcomes are as follows.
    * - A line goes to trials and the trial queue holds 64 lines
      - The line is returned poisoned (status 2, device 0) with the received
        data. One overflow is counted and the sticky OVERFLOW bit is set.
-   * - A completion finds the return FIFO holding 64 lines
+   * - A completion finds the return FIFO holding 64 lines, counting a line
+       read out and waiting for the output stage (with ``cr_ready`` held low
+       from an empty buffer, the 67th completion)
      - The completion is dropped and does not appear at ``cr_*``. One overflow
        is counted, the sticky bit is set, and the line is not counted as
        clean, corrected or poisoned.
@@ -196,12 +206,13 @@ cycle later and changes it by these rules:
   unchanged.
 * Bytes after the third are forwarded unchanged.
 
-The node takes a cycle as the header of a frame when ``ring_in_valid`` is high
-in it and was low in the cycle before. A served write takes effect only when
+The header rules apply to frames of any length. ``ring_out_data`` is 0 while
+``ring_out_valid`` is low. The node takes a cycle as the header of a frame
+when ``ring_in_valid`` is high in it and was low in the cycle before. A served write takes effect only when
 ``ring_in_valid`` falls after exactly three bytes. With bytes in cycles n to
 n+2 and ``ring_in_valid`` low in cycle n+3, the register holds the new value
-from cycle n+4. A frame of any other length is forwarded by the same rules and
-not served as a write, and a read in it still returns data in byte 2 without
+from cycle n+4, so the next frame reads the new value. A frame of any other
+length is forwarded by the same rules and not served as a write, and a read in it still returns data in byte 2 without
 side effects.
 
 The master must not send frames of other lengths. A frame that comes back with
@@ -229,8 +240,13 @@ Address      Name            Access  Reset    Bits
 0x36-0x37    OVERFLOW        RO      0        low byte first
 ===========  ==============  ======  =======  ======================================
 
-The counter registers and STATUS[7:5] show the values of the last completed
-snapshot. The counters are 16 bits wide and stop at 0xFFFF.
+A hint is used only when its valid bit is set and its device is 0 to 8. A
+hint for device 9 to 15 acts as no hint, and the line is checked as received.
+The counter registers and STATUS[7:5] show the values of the last snapshot
+that the core acknowledged. The counters are 16 bits wide and stop at 0xFFFF.
+CORRECTEDd counts lines returned with status 1 and device d, POISONED counts
+lines returned with status 2, and OVERFLOW counts overflow events. Clean
+lines are not counted.
 
 The bits of CONTROL are as follows.
 
@@ -241,12 +257,17 @@ Bit    Name        Function
 1      APPLY       writing 1 starts a configuration transfer, reads 0
 2      SNAPSHOT    writing 1 starts a snapshot, reads 0
 3      CLEAR       RW, sent with the next transfer, cleared when that transfer
-                   ends with the core's answer
+                   ends with the core's answer, applied or refused
 =====  ==========  ==============================================================
 
-A served write to CONTROL also writes ENABLE and CLEAR, unless CFG_BUSY
-is 1. A write with APPLY = 1 first loads ENABLE and CLEAR and then starts the
-transfer with them. The bits of STATUS are as follows.
+One served write to CONTROL loads ENABLE and CLEAR and acts on APPLY and
+SNAPSHOT together. A snapshot requested with 0x04 therefore also clears
+ENABLE, and 0x05 keeps it set. A write with APPLY = 1 first loads ENABLE and
+CLEAR and then starts the transfer with them. While CFG_BUSY is 1, the write's
+ENABLE, CLEAR and APPLY are ignored but its SNAPSHOT acts. SNAPSHOT is ignored
+while SNAP_BUSY is 1. APPLY and SNAPSHOT are ignored while the core is in
+reset, but the write still loads ENABLE and CLEAR. The bits of STATUS are as
+follows.
 
 =====  ============  =============================================================
 Bit    Name          Meaning
@@ -261,13 +282,15 @@ Bit    Name          Meaning
 7      OVERFLOW      an overflow has occurred since the last clear (snapshot)
 =====  ============  =============================================================
 
-CFG_DONE and CFG_REFUSED are cleared when a transfer starts, and SNAP_DONE
-when a snapshot starts. A transfer that the core applied shows CFG_DONE = 1
-and CFG_REFUSED = 0, and a refused one shows both at 1.
+CFG_DONE is set when the handshake of a transfer completes. A transfer that
+the core applied shows CFG_DONE = 1 and CFG_REFUSED = 0, and a refused one
+shows both at 1. CFG_REFUSED is valid only while CFG_BUSY is 0. CFG_DONE and
+CFG_REFUSED are cleared when a transfer starts and when a core reset cuts one.
+SNAP_DONE is set when the handshake of a snapshot completes and cleared when
+a snapshot starts.
 
 While CFG_BUSY is 1, writes to KEY0, KEY1, HINT0 to HINT3, THRESHOLD and to
-CONTROL's ENABLE and CLEAR are ignored, and so is APPLY. SNAPSHOT is ignored
-while SNAP_BUSY is 1.
+CONTROL's ENABLE and CLEAR are ignored, and so is APPLY.
 
 
 9 Configuration and snapshot transfers
@@ -278,17 +301,28 @@ while SNAP_BUSY is 1.
 
 A transfer carries KEY0, KEY1, HINT0 to HINT3, THRESHOLD, ENABLE and CLEAR to
 the core. It starts when APPLY is written, or by itself whenever the core is
-not configured, which is the case after a core reset. The core either
-applies all fields at one ``clk`` edge or refuses all of them, then answers,
-and CFG_BUSY falls. Software polls STATUS until CFG_BUSY is 0.
+not configured, which is the case after a core reset. The registers are
+frozen from the start, and the request reaches the core one ``ring_clk``
+cycle later. The core copies the registers at its third ``clk`` edge after
+first sampling the request, compares the keys in the next cycle, and at the
+following edge either applies all fields or refuses all of them and answers.
+CFG_BUSY falls when the ring sees the answer withdrawn. Software polls STATUS
+until CFG_BUSY is 0.
 
 The core refuses the transfer when its key differs from the key in force and
 the core is enabled (ENABLE in force is 1) or not idle. A refused transfer
 changes nothing, and the counters are not cleared even when CLEAR is set. A
 transfer that changes only the hints, the threshold or ENABLE is always
 applied, during traffic too. The key compared is the one in the ring's KEY0
-and KEY1, so after a ring reset the key in force must be written again before
-the next APPLY.
+and KEY1. After a ring reset these hold 0, so the key in force must be written
+again before the next APPLY. Otherwise the transfer is refused while the core
+is enabled or holds lines, and applies key 0 when it is disabled and idle.
+
+After a core reset the core holds no line, so the fetch is applied. A
+scheduler that sends reads before the flag has first fallen breaks this. While
+such lines are in the core and the ring's key is not 0, the fetch is refused
+and repeated, CFG_BUSY is high nearly all the time, and most ring writes are
+ignored until the core is idle.
 
 An applied transfer loads all fields at once, toggles GENERATION and, when
 CLEAR is set, zeroes the counters and the overflow bit. New hints are used for
@@ -310,9 +344,12 @@ section 7).
 ------------
 
 Writing SNAPSHOT sets SNAP_BUSY. The core copies its counters, the overflow
-bit, IDLE and GENERATION at one ``clk`` edge, and the ring then shows them in
-the counter registers and STATUS[7:5], clears SNAP_BUSY and sets SNAP_DONE. A
-count event in the cycle of the copy appears in the next snapshot.
+bit, IDLE and GENERATION at one ``clk`` edge and answers. The ring loads the
+copy into the counter registers and STATUS[7:5] when it sees the answer, and
+sets SNAP_DONE and clears SNAP_BUSY when the handshake completes. A count
+reaches its counter one cycle after its line enters the return buffer, so a
+line that enters the return buffer at the copy edge or the edge before it is
+counted in the next snapshot. GENERATION is seen only through a snapshot.
 
 
 10 Resets
@@ -334,9 +371,10 @@ with edges counted on ``clk``.
      - Behaviour
    * - ``rst_n`` falls
      - From the third rising edge after the fall, ``cr_valid`` is low and
-       ``queue_almost_full`` is high. A transfer on ``cr_*`` at an earlier
-       edge is complete. All lines not transferred by then, including lines
-       presented during the reset, are discarded without a response.
+       ``queue_almost_full`` is high. A transfer on ``cr_*`` at that edge or
+       an earlier one is complete. All lines not transferred by then,
+       including lines presented during the reset, are discarded without a
+       response.
    * - During the reset
      - ``rd_valid`` is ignored.
    * - ``rst_n`` rises
@@ -347,6 +385,10 @@ with edges counted on ``clk``.
    * - First cycle with ``queue_almost_full`` low
      - This is the first cycle after the reset at the ports. A read in it is
        accepted and decoded with the configuration in force.
+
+Each reset pin must stay low for at least 40 ns (four ``ring_clk``
+periods). A shorter pulse can leave the core holding an applied transfer
+while STATUS shows it as not done, though never a partial configuration.
 
 While the core reset lasts, as seen in ``ring_clk``, the ring ignores APPLY
 and SNAPSHOT, but register writes still take effect. Because the core fetches
@@ -394,7 +436,8 @@ new. The outcomes are as follows.
        when the transfer was applied
    * - Core reset
      - reset values, then the ring's registers by the fetch
-     - CFG_BUSY falls without CFG_DONE, then the fetch shows CFG_DONE
+     - CFG_BUSY falls with CFG_DONE and CFG_REFUSED at 0, then the fetch
+       shows CFG_DONE
      - the written values are in force once the fetch is done
    * - Ring reset during a snapshot
      - unchanged
@@ -402,12 +445,14 @@ new. The outcomes are as follows.
      - take a new snapshot
    * - Core reset during a snapshot
      - counters cleared by the reset
-     - SNAP_BUSY falls without SNAP_DONE, counter copies kept
+     - SNAP_BUSY falls without SNAP_DONE. The counter registers keep their
+       old values, or show the new, consistent counts when the core had
+       answered.
      - take a new snapshot
 
-CLEAR stays set after a transfer interrupted by a core reset and is sent with
-the next transfer. GENERATION is 0 after a core reset and toggles at each
-applied transfer, the fetch included.
+CLEAR stays set after a transfer cut by a core reset and is sent with the
+next transfer, which is the fetch. GENERATION is 0 after a core reset and
+toggles at each applied transfer, the fetch included.
 
 
 11 Requests that meet
@@ -432,7 +477,15 @@ the outcome is as follows.
    * - A write and a read of one SRAM in one cycle
      - The write is done and the read waits one cycle.
    * - An inline line and a trial hypothesis at the erasure decoder
-     - The inline line is served and the hypothesis waits.
+     - The inline line is served and the hypothesis, or the rebuild after a
+       match, waits.
+   * - A match and later passes of the same line
+     - The line is returned with the first matching hypothesis in ascending
+       order. Results of passes still in the lanes are discarded, and the
+       next line is not loaded before they have drained.
+   * - A completion and lines waiting in the return FIFO
+     - The completion is written behind them, so lines leave in completion
+       order.
    * - Inline and trial words at the lanes
      - Inline words keep their reserved slots, and trial words take only free
        ones.
@@ -445,13 +498,23 @@ the outcome is as follows.
      - The flag uses the new value from the cycle after the load.
    * - An applied CLEAR and a count event in one cycle
      - The counters are cleared and the event is not counted.
-   * - A snapshot and a count event in one cycle
-     - The event appears in the next snapshot.
+   * - A snapshot copy and a line entering the return buffer at the same
+       edge or the edge before
+     - The line is counted in the next snapshot.
    * - A configuration transfer and a snapshot
      - They run independently and both complete.
+   * - APPLY and SNAPSHOT in one CONTROL write
+     - Both start. While CFG_BUSY is 1 only SNAPSHOT acts.
    * - A ring write while CFG_BUSY is 1
      - Ignored for KEY0, KEY1, HINT0 to HINT3, THRESHOLD, ENABLE, CLEAR and
        APPLY. SNAPSHOT still acts.
+   * - APPLY or SNAPSHOT while the core is in reset
+     - Ignored. The write still loads ENABLE and CLEAR, and the fetch after
+       the reset carries them.
+   * - A served write and the next frame
+     - The next frame reads the new value.
+   * - A queue-full poisoned line that is also dropped at a full FIFO
+     - One overflow is counted.
    * - A line at the port during a core reset
      - Ignored, with no response.
    * - A frame during a ring reset

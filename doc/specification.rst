@@ -131,9 +131,11 @@ data words. Hypothesis 8 compares with the rebuilt device 8, and hypothesis 9
 is the check of the line as received.
 
 The hint of a line is ``HINT[rd_rank]``. A hint is valid when its valid bit is
-set and its device is 9 or less. The inline hypothesis ih is the hinted device
-when the hint is valid and 9 otherwise. The inline pass erases device ih only
-when the hint is valid. Without a hint it checks the line as received.
+set and its device is 0 to 8. A hint for device 9 or above is treated as no
+hint, because hypothesis 9 already checks the line as received. The inline
+hypothesis ih is the hinted device when the hint is valid and 9 otherwise.
+Only ih 0 to 8 uses the erasure decoder inline. With ih = 9 the inline pass
+checks the line as received.
 
 The inline verdict is taken at edge 14 from Z (all four syndromes zero) and M
 (the MAC matches), as follows.
@@ -217,7 +219,9 @@ Edge       Register loaded
 2          syndrome stage (line, four syndromes, hint, context)
 3          erasure register (rebuilt device ih) and stage-3 line register,
            line buffer entry written
-4          lane stage 0 for words 0 to 3 (tweak, k0 whitening, k1 ^ RC0)
+4          lane stage 0 for words 0 to 3 (tweak, k0 whitening, k1 ^ RC0),
+           upper half of device ih in the stage-3 line register and the
+           rebuilt device in the line buffer entry
 5          lane stage 0 for words 4 to 7, lane stage 1 for words 0 to 3
 5 to 10    lane stages 1 to 6 for words 0 to 3, two S-box layers a stage,
            stage 6 adding RC11 ^ k1 and k0' (words 4 to 7 one edge later)
@@ -234,11 +238,21 @@ clean or hinted read therefore takes 14 cycles against the limit of 16.
 A line is in flight for the 13 cycles from the input register (edge 1) to its
 verdict (edge 14). At one line every two cycles at most ceil(13/2) = 7 lines
 are in flight, so the line buffer has 7 entries, indexed modulo 7. An entry
-holds the raw line, the syndromes, the rebuilt device and the context (tag,
-address, rank, ih). It is written at edge 3 and read in cycle 13 by the index
-in the compare register. The stage-3 line register holds a line for cycles 3
-and 4, with the rebuilt device already substituted. Words 0 to 3 are read from
-it in cycle 3 and words 4 to 7 in cycle 4.
+holds the raw line, the syndromes, the tag, address, rank and ih, and a flag
+for all syndromes zero, all written at edge 3. The rebuilt device of a hinted
+line is written into the entry at edge 4, one edge later, because the
+erasure register is loaded at edge 3. The verdict reads the entry in cycle 13
+by the index in the compare register and substitutes device ih into the data
+when the MAC matches.
+
+The stage-3 line register is loaded at edge 3 with the line as received.
+Words 0 to 3 (the lower 32 bits of each data device) are read from it in
+cycle 3, with the lower half of device ih taken directly from the erasure
+register. At edge 4 the upper half of device ih is overwritten with the
+rebuilt half, and words 4 to 7 are read in cycle 4. The words sent to the
+engine (``inline_data``) are therefore valid only for words 0 to 3 in cycle 3
+and for words 4 to 7 in cycle 4. The next line cannot reach the register
+before edge 5.
 
 The erasure decoder computes one correction a cycle. An inline line in the
 syndrome stage takes it first, and otherwise it serves the current trial
@@ -293,35 +307,54 @@ register, and for hypothesis 8 it is rebuilt from the held line
 =================
 
 The sequencer works on one line at a time in the trial register, which holds
-the 640 raw bits, the 64 syndrome bits, the tag, ih, the address and the rank.
-The register is built as ten 64-bit device slices, each behind one clock
-gate whose enable is the load. The sequencer follows these rules:
+the 640 raw bits, the 64 syndrome bits, the tag, ih and the address. The line
+is built as ten 64-bit device slices and the context as one more group, each
+behind its own clock gate. The gates are enabled only in the cycle after a
+queue read, so the register holds its line from that load until it is
+released, whatever the trial passes do.
 
-* When the trial register is free and the queue is not empty, the sequencer
-  reads the queue's head and loads the trial register from the read data in
-  the next cycle.
-* It issues hypotheses 0 to 9 in ascending order, skipping ih. Each hypothesis
-  takes one cycle of the erasure decoder, and its groups then pass through the
-  trial feeder register with device h substituted. Hypotheses 8 and 9 use the
-  received words.
-* On the first trial compare with a match, the sequencer in the next cycle
-  stops issuing, keeps the trial register held, rebuilds device h again where
-  it is needed and offers the corrected line as a completion. Results of later
-  passes of that line are discarded.
-* When the compare of the last hypothesis fails, the line is offered
-  poisoned.
+A pass of hypothesis h starts when the erasure decoder grants it and ends when
+its result reaches the trial compare register. The decoder's result lasts one
+cycle, so the sequencer keeps it in a holding register while the pass's
+groups are loaded into the trial feeder register, with device h substituted.
+Hypotheses 8 and 9 use the received words. The next hypothesis is requested
+once the holding register is free, which is in the cycle in which the last
+group of the previous pass enters the feeder. Passes of one line can
+therefore overlap in the lanes. The sequencer follows these rules:
+
+* When the sequencer is idle and the queue is not empty, it reads the queue's
+  head. The read waits a cycle when the queue is written in the same cycle.
+  The trial register is loaded from the macro outputs at the end of the next
+  cycle.
+* It requests hypotheses 0 to 9 in ascending order, skipping ih. An inline
+  line in the syndrome stage takes the decoder first, and the request then
+  waits.
+* The first trial compare with a match stops the pick in the cycle in which
+  it is seen. Passes already granted are fed to their last group and their
+  results are discarded, because the engine's trial accumulator restarts only
+  after the last group of a pass.
+* For a match on h = 0 to 7, device h is rebuilt again once the decoder and
+  the holding register are free, and the corrected line is offered from the
+  cycle after the rebuilt device has been captured. For h = 8 or 9 the data is
+  as received and the line is offered in the cycle after the match.
+* When every hypothesis has been granted, no pass is outstanding and none
+  matched, the line is offered poisoned.
 * The completion waits in the trial register while an inline completion is
   offered in the same cycle.
-* The trial register is loaded again only when all passes issued for its line
-  have reached the compare register and its completion has been handed to the
-  return buffer (stored or dropped). A late match therefore always finds its
-  own line.
+* The trial register is released only when its completion has been handed to
+  the return buffer (stored or dropped) and every granted pass has reached
+  the compare register. The sequencer waits in a drain state between the two.
+  A late result therefore always meets its own line.
 
-The match action is the tightest step of the sequencer. The compare register,
-the next-hypothesis pick and the enables of the ten slice clock gates must
-settle within one cycle, which is the clock-gate enable class of section 15.
-The enable drives ten clock gates rather than 640 multiplexer selects for this
-reason.
+The match action is the tightest step of the sequencer. The path from the
+compare register through the next-hypothesis pick to the enable of the
+erasure register's clock gate must settle within one cycle, which is the
+clock-gate enable class of section 15. The trial register's slice gates are
+enabled from the sequencer state alone, so a match never reaches them and the
+640-bit line is held by gating rather than by 640 multiplexer selects.
+
+The number of words in a group (4 with 4 lanes, 1 with 5) is a parameter of
+the sequencer set from ``LANES``.
 
 
 7 Memories
@@ -341,15 +374,15 @@ only. The contents of one entry of each macro are listed below.
      - Entry
    * - Trial queue 0
      - ``fakeram7_64x256``
-     - Line bits 255:0 (devices 0 to 3)
+     - Entry bits 255:0, line bits 255:0 (devices 0 to 3)
    * - Trial queue 1
      - ``fakeram7_64x256``
-     - Line bits 511:256 (devices 4 to 7)
+     - Entry bits 511:256, line bits 511:256 (devices 4 to 7)
    * - Trial queue 2
      - ``fakeram7_64x256``
-     - From the most significant bit: line bits 639:512 (devices 8 and 9),
-       syndromes (64), address (40), rank (2), tag (12), ih (4), 6 unused
-       bits
+     - Entry bits 767:512: line bits 639:512 (devices 8 and 9) [767:640],
+       syndromes with S_j at bit 16j [639:576], address [575:536], rank
+       [535:534], tag [533:522], ih [521:518], zeros [517:512]
    * - Return data 0
      - ``fakeram7_64x256``
      - ``cr_data`` bytes 0 to 31
@@ -358,7 +391,7 @@ only. The contents of one entry of each macro are listed below.
      - ``cr_data`` bytes 32 to 63
    * - Return status
      - ``fakeram7_64x28``
-     - Tag [11:0], status [13:12], device [17:14], 10 unused bits written 0
+     - Tag [11:0], status [13:12], device [17:14], zeros [27:18]
 
 Each macro has a single port, and a write and a read of one macro cannot share
 a cycle. The write takes the cycle and the read waits for the next one. A read's
@@ -377,34 +410,42 @@ macros neither read nor write during shift.
 ================================
 
 Inline and trial completions reach the return buffer at most one a cycle. A
-completion goes straight to the output stage when the FIFO is empty, no read
-data is waiting at the macro outputs and the output stage's second entry is
-empty. Otherwise it is written to the FIFO, or dropped with an overflow event
-when the FIFO holds 64 lines. Lines leave in completion order.
+completion goes straight to the output stage (bypass) when the FIFO is empty,
+no read data is waiting at the macro outputs and the output stage's second
+entry is empty. Otherwise it is written to the FIFO. Lines leave in completion
+order.
 
 The output stage is a flip-flop queue of two lines whose head drives
-``cr_*``. Its state is taken from registers only, so ``cr_ready`` reaches the
-clock-gate enables of the output stage but never the macros. The FIFO is read
-in a cycle without a write when it holds a line and the data of the previous
-read, if any, is certain to enter the output stage in that cycle.
+``cr_*``. The FIFO is read in a cycle without a write when it holds a line
+and any data already waiting at the macro outputs is certain to be taken in
+that cycle, which is when no data is waiting or the output stage's second
+entry is empty. The read data waits at the macro outputs until the output
+stage takes it, because the macros change ``rd_out`` only on a read. The read
+decision uses registers only, so ``cr_ready`` reaches the clock-gate enables
+of the output stage but never the macros.
+
+A line waiting at the macro outputs counts as held by the FIFO. A completion
+that finds the FIFO holding 64 lines in this sense is dropped with an overflow
+event. The return buffer therefore holds 64 + 2 = 66 lines, and with
+``cr_ready`` held low the 67th completion is dropped.
 
 The depth of 2 sets the longest ``cr_ready`` stall that does not reach the
 macros. With completions every two cycles and ``cr_ready`` high, the stage
 holds at most one line. A stall of up to 2 cycles, whatever its phase, is
 absorbed by the second entry. A stall of 3 cycles that begins in a cycle in
-which a line is offered sends a later line into the FIFO, as does any longer
-stall.
+which a line is offered sends one later line into the FIFO, as does any
+longer stall.
 
 Once a line has spilled, later completions follow it through the FIFO to keep
 the order. A line that passes through the FIFO takes at least 16 cycles,
 because the FIFO read and the load from the macro outputs into the output
-stage take a cycle each after the write. With arrivals every T cycles and
-``cr_ready`` high, writes take 1/T of the cycles and reads can use the other
-(T-1)/T, and the FIFO then drains at (T-1)/T - 1/T = 1 - 2/T lines a cycle. At full rate (T = 2) it does not drain
-at all, and at the DDR5-6400 rate (T = 2.66) it drains 0.25 lines a cycle.
-Latency returns to 14 cycles only after arrivals have left enough gaps to
-empty the FIFO. The 16-cycle limit applies to lines that find the return path
-empty.
+stage take a cycle each after the write at edge 14. With arrivals every T
+cycles and ``cr_ready`` high, writes take 1/T of the cycles and reads can use
+the other (T-1)/T, so the FIFO drains at (T-1)/T - 1/T = 1 - 2/T lines a
+cycle. At full rate (T = 2) it does not drain at all, and at the DDR5-6400
+rate (T = 2.66) it drains 0.25 lines a cycle. Latency returns to 14 cycles
+only after arrivals have left enough gaps to empty the FIFO. The 16-cycle
+limit applies to lines that find the return path empty.
 
 
 9 Flow control
@@ -415,30 +456,44 @@ conditions evaluated in cycle t:
 
 1. The core is in reset, has not loaded a configuration since the reset, or
    its ENABLE copy is 0.
-2. An occupancy exceeds THRESHOLD. The trial-queue occupancy is the queue's
-   entries plus the inline lines in flight. The return occupancy is the FIFO's
-   entries, the read data waiting at the macro outputs, the output stage's
-   lines, the inline lines in flight, and one more while the trial register
-   holds a line.
-3. Starvation. Trial work is pending and no trial group has issued in 32
-   consecutive cycles. Trial work is pending while the trial queue is not
-   empty, a line is on its way from the queue to the trial register, or the
-   trial register holds a line with passes still to issue. Once set, the
-   condition holds until the trial register's line has issued its last pass
-   or no trial work is pending.
+2. An occupancy exceeds THRESHOLD. The queue occupancy is the trial queue's
+   entries plus the inline lines in flight. The return occupancy is the
+   FIFO's entries, the read data waiting at the macro outputs, the output
+   stage's lines, the trial queue's entries, the inline lines in flight, and
+   one more while the trial register holds a line whose completion has not
+   been accepted.
+3. Starvation. Trial work is pending and no trial group has been taken by the
+   lanes in 32 consecutive cycles.
 
 The inline lines in flight are those between the input register and the
-verdict, at most 7.
+verdict, at most 7. Every line that the return occupancy counts will end in
+the return buffer, so a line queued for trials behind a ``cr_ready`` stall is
+counted before it reaches the FIFO.
 
-The reset value of THRESHOLD is derived from the trial queue. While the flag
-is low, the occupancy is at most the threshold. A line at the port can then
-push it over the threshold at the next edge, and one more line can be at the
-port in the cycle in which the flag register changes. After the scheduler
-sees the flag it may still send 10 lines (Maracayo-CKC Integration Notes,
-section 4). Those 2 + 10 lines on top of the threshold must fit in the
-64-entry queue, so the reset value is 64 - 10 - 2 = 52. The return side holds
-64 FIFO lines and 2 output-stage lines, which leaves it 2 lines in hand at the
-same threshold.
+Trial work is pending while any of the following holds:
+
+* the trial queue is not empty,
+* a queue read is in flight (the line is on the macro outputs, on its way to
+  the trial register),
+* the trial register's line has hypotheses left and no match,
+* a pass is still being fed (a decoder result or a group that the lanes have
+  not taken).
+
+The starvation condition is set in the 32nd consecutive pending cycle without
+a trial group taken, so the flag is high from the next cycle. It then holds
+until the final group of the trial register's line has been taken or no trial
+work is pending, and the count starts again.
+
+The reset value of THRESHOLD is derived from the smaller of the two stores.
+While the flag is low, the occupancy is at most the threshold. A line at the
+port can then push it over the threshold at the next edge, and one more line
+can be at the port in the cycle in which the flag register changes. After the
+scheduler sees the flag it may still send N lines (10 for the processor's
+scheduler, Maracayo-CKC Integration Notes, section 4). Those N + 2 lines on
+top of the threshold must fit in both stores, so THRESHOLD must not exceed
+min(64, 64 + 2) - N - 2 = 62 - N. This gives the reset value
+64 - 10 - 2 = 52. The trial queue holds 64 lines
+and the return buffer 66, which leaves the return side 2 lines in hand.
 
 Condition 3 exists because with 4 lanes a stream at one line every two cycles
 leaves the engine no free slot. Without it, a failing line would wait forever,
@@ -454,8 +509,9 @@ counted in no other counter, and a line that meets both cases counts one
 overflow.
 
 The core is idle when no line is anywhere in it: the input pipeline, the line
-buffer, the engine, the trial queue, the trial register, the return FIFO and
-the output stage.
+buffer, the engine, the trial queue, the trial register, the return FIFO, the
+macro outputs and the output stage. The trial register counts as busy until
+its passes have drained, which covers the trial words in the engine.
 
 
 10 Resets
@@ -492,6 +548,13 @@ Output             Pin             Clock         Resets
 In ``test_mode`` each synchronizer is bypassed and its output is the inverted
 pin.
 
+Each reset pin must stay low for at least 40 ns, four periods of
+``ring_clk``, with both clocks running. A core reset must reach the ring's
+ends of the handshakes through ``core_rst_ring``, and a ring reset the core's
+ends through ``ring_rst_core``. A shorter pulse can end before the slower
+domain has seen it, and can then leave the core holding an applied transfer
+while STATUS shows it as not done. The configuration is never loaded in part.
+
 A core reset alone discards all lines in flight without a response. It
 empties the trial queue, the return buffer and the line buffer (the SRAM
 contents stay, the pointers are cleared), clears the counters and the overflow
@@ -503,6 +566,11 @@ receives the ring's current registers as an ordinary transfer. The flag falls
 once that configuration is loaded with ENABLE set. The core reset therefore
 ends at the ports in the first cycle in which ``queue_almost_full`` is low,
 and a read in that cycle is decoded with the configuration in force.
+
+The data registers of the output stage (``cr_tag``, ``cr_status``,
+``cr_device``, ``cr_data``) and the holding registers of ``snap_bus`` have
+no reset. The ring can still see the old snapshot acknowledge for two of its
+cycles after a core reset has dropped it, and then reads the held counts.
 
 A ring reset alone returns the ring registers to their reset values, clears
 STATUS and the snapshot copies of the counters, and drops the frames in the
@@ -529,14 +597,23 @@ The frame format, the node's rules and the register map are given in
 Maracayo-CKC Interface, sections 7 and 8.
 
 Configuration crosses into ``clk`` as a transfer, a four-phase handshake of
-``cfg_req`` and ``cfg_ack`` through ``ckc_sync`` (two flops, no reset), with
-``cfg_bus`` held by the ring for the whole transfer. The core captures the bus
-once it sees the request, decides in the next cycle, applies all fields at
-one edge or refuses them all, and raises ``cfg_ack`` with ``cfg_refused``
-valid. The ring records the result and drops the request, and the core then
-drops the acknowledge. Counters and status cross the other way as a snapshot
-by the same handshake (``snap_req``, ``snap_ack``), with ``snap_bus`` held by
-the core. The fields of ``cfg_bus`` are as follows.
+``cfg_req`` and ``cfg_ack`` through ``ckc_sync`` (two flops, no reset).
+``cfg_bus`` is driven by the ring's registers, which ignore writes from the
+start of a transfer, and it is stable for one ``ring_clk`` cycle before
+``cfg_req`` rises. The core copies the bus at its third ``clk`` edge after
+first sampling the request high, compares the keys in the next cycle, and at
+the following edge applies all fields or refuses them all and raises
+``cfg_ack`` with ``cfg_refused`` valid. The key comparison has a cycle of its
+own because the load enable behind it drives about 350 flops. The ring
+records the result and drops the request, and the core then drops the
+acknowledge. CFG_BUSY is high from the start of the transfer until the ring
+sees the acknowledge low again.
+
+Counters and status cross the other way as a snapshot by the same handshake
+(``snap_req``, ``snap_ack``). The core loads ``snap_bus`` at the edge at which
+it raises ``snap_ack`` and holds it. The ring copies it into its counter
+registers and STATUS[7:5] when it sees the acknowledge, and sets SNAP_DONE
+when the handshake completes. The fields of ``cfg_bus`` are as follows.
 
 ===========  =========  =======================================================
 Bits         Field      Contents
@@ -563,21 +640,36 @@ Bits         Field              Contents
 ===========  =================  ==============================================
 
 The core refuses a transfer whose key differs from the key in force while its
-ENABLE copy is 1 or while it is not idle. A refused transfer changes nothing,
-not even the counters when clear is set. An applied transfer loads the key,
-the hints, the threshold and ENABLE at one edge, toggles GENERATION, marks the
-core configured, and zeroes the counters and the overflow bit when clear is
-set. A count event in the cycle of that clear is lost.
+ENABLE copy is 1 or while it is not idle. The key compared is the one in the
+ring's KEY0 and KEY1 registers. A refused transfer changes nothing, not even
+the counters when clear is set. An applied transfer loads the key, the hints,
+the threshold and ENABLE at one edge, toggles GENERATION, marks the core
+configured, and zeroes the counters and the overflow bit when clear is set.
+A count event in the cycle of that clear is lost. GENERATION toggles at every
+applied transfer, the fetch after a core reset included, and is seen only
+through a snapshot.
 
 ``cfg_fetch`` is high while the core is not configured. The ring starts a
 transfer whenever it sees ``cfg_fetch`` high and no transfer is in progress,
 so after a core reset the core receives the ring's registers without software,
-and a refused fetch is repeated.
+and a refused fetch is repeated. A fetch is refused when the core holds lines
+(reads presented before the flag first fell) and the ring's key is not 0. It
+is then retried until the core is idle, CFG_BUSY is high nearly all the time,
+and most ring writes are ignored.
 
-The counters are 16 bits wide, saturate at 0xFFFF and count in ``clk``. There
-is one for the corrected lines of each device 0 to 9, one for poisoned lines
-and one for overflow events. A completion is counted by its status and device
-when it enters the return buffer, at the bypass or at the FIFO.
+The counters are 16 bits wide, saturate at 0xFFFF and count in ``clk``. A
+completion is counted by its status and device when it enters the return
+buffer, at the bypass or at the FIFO. The events are registered, so a count
+reaches its counter one cycle after the completion. The counters count as
+follows:
+
+* status 1 (corrected) counts in the counter of its device, 0 to 9,
+* status 2 (poisoned) counts in the poisoned counter,
+* status 0 (clean) is not counted,
+* an overflow event counts in the overflow counter and sets the sticky bit.
+
+A line that is both poisoned at a full trial queue and dropped at a full FIFO
+gives one overflow event.
 
 
 12 Clocks and modes
@@ -892,3 +984,174 @@ high to the first cycle with ``cr_valid`` high for that tag.
      - 2:1, long edge south, 52% starting utilization, signals on M1 to M7,
        pins on M5 and M7 (south) and M4 and M6 (west)
      - project floorplan check
+
+
+17 Verification
+===============
+
+17.1 Testbench
+--------------
+
+The self-checking testbench ``tb/maracayo_ckc_tb.sv`` drives the block's
+ports as the processor would and selects its run with ``+test=``. It computes
+the expected status, device and data of every line with its own
+implementation of the code and the cipher, checked against the PRINCE test
+vectors at the start of each run. In every run it also checks that each tag is
+answered once, that lines decided inline keep their arrival order, that
+``cr_*`` holds while ``cr_ready`` is low, that no control output is unknown,
+and, where latency checks are on, that a line decided inline is offered
+within 16 cycles. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``workload``
+     - 2,400 clean and hinted lines at one every two cycles, ``cr_ready``
+       high
+     - ``FIGURE line_interval_cycles`` at most 2.0 and
+       ``FIGURE max_latency_cycles`` at most 16, flag low throughout,
+       counters. The activity of this run is used for power.
+   * - ``devices``
+     - each failed device 0 to 9 with and without a hint, hints for device 9
+       and above, stale hints, MAC-only corruption, two failed devices,
+       back-to-back failing lines with devices 4 to 8
+     - status, device and data of each line, counters
+   * - ``trials``
+     - failing lines among clean traffic at random gaps of 2 to 4 cycles and
+       at arrivals 0, 2, 5, 8, 10, 13 and 0, 3, 5, 8, 10, 13 of each 15 cycles
+     - inline latency with trials running, at least 20 trial lines returned
+       while inline lines were in flight
+   * - ``starvation``
+     - one failing line in a full-rate stream, also with the line already in
+       the trial register when the stream starts, and a scheduler that obeys
+       the flag
+     - with 4 lanes the flag rises by cycle 46 of the failing line, or 35
+       cycles after the stream fills the lanes if that is later, and the
+       line returns. With 5 lanes the line returns while the stream runs.
+   * - ``core_reset``
+     - a core reset alone in traffic, during a key write and during a
+       snapshot, APPLY and SNAPSHOT written during the reset
+     - no response for discarded lines, a read in the first cycle with the
+       flag low, STATUS, CONTROL[3] and counter copies after each case
+   * - ``ring_reset``
+     - a ring reset alone in traffic, inside an APPLY frame, at four delays
+       after an APPLY, during a snapshot
+     - traffic and flag untouched, the first frame after the reset, the key
+       and ENABLE in force loaded together, STATUS and GENERATION
+   * - ``stalls``
+     - THRESHOLD 52 to 54 with ``cr_ready`` held low, random ``cr_ready``
+       stalls under a mixed load, one 200-cycle stall
+     - the flag first high in cycle a0 + 2T + 2 of a stream from cycle a0,
+       no line lost, order
+   * - ``overflow``
+     - a scheduler that ignores the flag with every line failing, then 80
+       lines into a stalled return path
+     - poisoned lines at a full trial queue, exactly the lines beyond 66
+       dropped, OVERFLOW counter and sticky bit, traffic afterwards
+   * - ``throttle``
+     - every line failing, a scheduler that sends 10 lines after the flag
+     - no overflow, the 10 lines used
+   * - ``registers``
+     - every ring register, frames of 2 and 4 bytes and unserved frames,
+       writes while CFG_BUSY, a refused key change, CLEAR, THRESHOLD, reads
+       while disabled
+     - register values, STATUS, GENERATION, IDLE, counters after known
+       traffic
+
+The same runs are repeated with ``LANES`` = 5 by ``scripts/bench_lanes5.py``
+(``make lanes5``), which builds a copy of the top level with the other
+default in ``build/lanes5`` and leaves ``rtl/`` untouched. It runs in CI and
+in ``make signoff``.
+
+17.2 Reference model
+--------------------
+
+``model/ckc_model.py`` is the reference model of the field, the code, PRINCE
+and the decision of a line, inline and by trials. Its unit tests in
+``model/tests/`` (``make model-test``, in CI) check it against the PRINCE
+test vectors and the rules of sections 2 and 3. ``model/gen_cases.py``
+(``make cases``) writes the known-answer cases of
+``tests/cases/known_answer.txt`` from a fixed seed, one line per case with
+the key, address, rank, hint, raw line and the expected status, device and
+data. A unit test fails when the file differs from what the generator writes.
+
+17.3 Protocol models
+--------------------
+
+The trial and return rules were model-checked in Murphi before their RTL was
+written. ``make model`` runs the two models in ``model/murphi/`` through
+``run.py``, which generates each verifier with rumur, compiles it with
+``gcc -O2 -mcx16`` and fails a run that finds an error, deadlocks or takes
+more than 5 minutes. It runs outside CI. In both models one rule firing is
+one ``clk`` cycle with 4 lanes, and fields that hold nothing are undefined to
+keep the state count down.
+
+``ckc_messages.m`` models the path of a line through the inline pipeline, the
+trial queue, the sequencer, the lanes, the return FIFO with its waiting read
+and the output stage, under a scheduler that keeps the flag rules and a
+receiver that may stall in any cycle. A result that meets a state that does
+not expect it is an error. The model checks that every line is answered
+once, in completion order, with the first matching hypothesis, that nothing
+overflows while the flag is obeyed, that the accumulator never mixes two
+passes, and that trial work and the return FIFO keep moving. It is run at the
+sizes below, each with an output stage of 2 lines. The starvation run keeps the threshold out of the way, and the
+two flow runs set THRESHOLD to the queue depth less the lines after the flag
+less 2, the second with a trial queue deeper than the return FIFO.
+
+=========================  ====  ==========  =====  ====  ===========  =========  =========
+Run                        Tags  Line kinds  Queue  FIFO  Lines after  THRESHOLD  States
+                                                          the flag
+=========================  ====  ==========  =====  ====  ===========  =========  =========
+``messages``               3     15          3      2     1            15         3,173,320
+``messages_starvation``    6     3           6      4     1            15         753,502
+``messages_flow``          5     5           3      1     1            0          8,796
+``messages_flow_queue``    6     3           4      2     0            2          6,528
+=========================  ====  ==========  =====  ====  ===========  =========  =========
+
+``ckc_sequencer.m`` models the sequencer and the engine cycle by cycle: the
+queue read, the trial register, the erasure decoder, the holding and feeder
+registers, the lanes, the trial accumulator, the MAC and compare registers,
+the match action and the rebuild. Inline lines appear only as the resources
+they take: the decoder in their syndrome cycle, the lanes in cycles 3 and 4,
+and the queue port or the return buffer at their verdict. It checks that the
+first match is returned with data rebuilt for that hypothesis, that a
+matching line is never poisoned, that a late result never meets the next
+line, that the trial register is not reloaded before its completion is
+accepted, and that a line completes while no inline line takes a resource.
+It runs with 3 lines, 4 hypotheses, 2 groups a pass, a lane delay of 5 and a
+trial queue of one line, and explores 1,794,870 states. The largest run,
+``messages``, takes about 3 minutes on one thread.
+
+Both models leave out the data and the cipher (a line is its pattern of
+matching hypotheses), the ring, the configuration and the resets, and
+``LANES`` = 5. They stand 3 or 4 hypotheses for 10, 3 pipeline stages for
+the 14-cycle inline path, 2 or 5 lane stages for 7, a starvation limit of 4
+cycles for 32, and stores of 1 to 6 lines for 64. The messages model has no
+erasure decoder and no rebuild, and the sequencer model has no return buffer
+and no flag.
+
+The models established the following rules, which the RTL keeps:
+
+1. The return occupancy counts the trial queue. Without it, lines queued
+   behind a ``cr_ready`` stall later overflowed the FIFO although the
+   scheduler obeyed the flag. The flow runs cover it.
+2. A queue read in flight counts as pending trial work. Without it, the
+   starvation count restarted in the cycle between the read and the load.
+   The starvation run covers it.
+3. THRESHOLD is at most min(queue, FIFO + output stage) less the lines after
+   the flag less 2, which is 52 for 10 lines.
+4. The trial register is reloaded only when every granted pass has reached
+   the compare register and its completion has been accepted.
+5. A line's outcome is decided only when none of its passes is in the MAC or
+   compare register.
+6. The first match is latched and later results are discarded.
+7. The trial register stays held until its completion is accepted.
+8. An inline completion wins over a trial completion in the same cycle.
+9. A completion bypasses the FIFO only when the FIFO is empty and no read is
+   in flight.
+10. The sequencer does not return to idle before its passes have drained.
+11. Pending trial work includes a trial register with passes left to issue.
