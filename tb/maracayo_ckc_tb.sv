@@ -1033,6 +1033,31 @@ module maracayo_ckc_tb;
     ring_rst_n = 1'b0;
   endtask
 
+  // Ring reset pulled a third of a period after the clk edge that lies the
+  // given number of edges past the first sampling of the next frame's transfer
+  // request. The request rises at the fifth ring edge after the header. The
+  // reset is high in the core from the second clk edge after the fall.
+  task automatic ring_reset_at_sample(int edges, output longint seen);
+    @(ring_header_event);
+    repeat (5) @(posedge ring_clk);
+    @(posedge clk);
+    repeat (edges) @(posedge clk);
+    #((period_ps / 3) * 1ps);
+    ring_rst_n = 1'b0;
+    seen = cycle + 2;
+  endtask
+
+  // First cycle after the next frame's header with queue_almost_full low
+  task automatic flag_fall_after_header(int limit, output longint fall);
+    fall = -1;
+    @(ring_header_event);
+    repeat (limit) begin
+      @(negedge clk);
+      if (!queue_almost_full && fall < 0)
+        fall = cycle;
+    end
+  endtask
+
   // The first line after a core reset goes out in the first cycle with the flag
   // low and is decoded with the ring's registers, which the fetch brings.
   task automatic core_release();
@@ -1355,6 +1380,9 @@ module maracayo_ckc_tb;
     bit         generation_before;
     int         zero_counts [10];
     int         offsets [4];
+    int         loads;
+    longint     reset_seen;
+    longint     flag_fall;
     ring_frame_t cut_reply;
 
     zero_counts = '{default: 0};
@@ -1459,6 +1487,45 @@ module maracayo_ckc_tb;
     check_counters("new snapshot after a ring reset");
     send_mix(100, MIX_ALL, 2, 3);
     drain();
+
+    // Ring reset at the load edge, one clk edge at a time
+    phase = "ring reset at the load edge";
+
+    // Key 0 is put in force first. Every ring reset below returns the ring's
+    // key to 0, and a different key would be refused while ENABLE is 1.
+    write_key(force_key0, force_key1);
+    apply(1'b0);
+    write_key('0, '0);
+    apply(1'b0);
+    wait_flag(1'b1);
+    loads = 0;
+    for (int edges = 0; edges < 7; edges++) begin
+      fork
+        write_control(1'b1, 1'b1, 1'b0, 1'b0);
+        ring_reset_at_sample(edges, reset_seen);
+        flag_fall_after_header(120, flag_fall);
+      join
+      repeat (4) @(posedge ring_clk);
+      ring_release();
+
+      // ENABLE loaded at edge F-1 came from the cycle before it, in which the
+      // ring reset must not yet be seen
+      if (flag_fall >= 0 && flag_fall > reset_seen + 1)
+        miss($sformatf("ENABLE loaded at edge %0d with the ring reset seen from edge %0d",
+                       flag_fall - 1, reset_seen));
+      if (flag_fall >= 0) begin
+        loads++;
+        loaded(1'b0);
+        apply(1'b0);
+        wait_flag(1'b1);
+      end else if (!queue_almost_full) begin
+        miss("queue_almost_full low after a transfer that was not applied");
+      end
+    end
+    $display("ring reset at the load edge: %0d of 7 transfers applied", loads);
+    if (loads == 0 || loads == 7)
+      miss($sformatf("%0d of 7 transfers applied, so the sweep missed the load edge", loads));
+    check_counters("after ring resets at the load edge");
   endtask
 
   // ===========================================================================
