@@ -1082,76 +1082,88 @@ data. A unit test fails when the file differs from what the generator writes.
 17.3 Protocol models
 --------------------
 
-The trial and return rules were model-checked in Murphi before their RTL was
-written. ``make model`` runs the two models in ``model/murphi/`` through
-``run.py``, which generates each verifier with rumur, compiles it with
-``gcc -O2 -mcx16`` and fails a run that finds an error, deadlocks or takes
-more than 5 minutes. It runs outside CI. In both models one rule firing is
-one ``clk`` cycle with 4 lanes, and fields that hold nothing are undefined to
-keep the state count down.
+The trial and return rules are model-checked in Murphi. ``make model`` runs
+the two models in ``model/murphi/`` through ``run.py``, which generates each
+verifier with rumur, compiles it with ``gcc -O2 -mcx16`` and fails a run that
+finds an error, deadlocks or takes more than 5 minutes. It runs outside CI. In
+both models one rule firing is one ``clk`` cycle with 4 lanes, and fields that
+hold nothing are undefined to keep the state count down.
 
-``ckc_messages.m`` models the path of a line through the inline pipeline, the
-trial queue, the sequencer, the lanes, the return FIFO with its waiting read
-and the output stage, under a scheduler that keeps the flag rules and a
-receiver that may stall in any cycle. A result that meets a state that does
-not expect it is an error. The model checks that every line is answered
-once, in completion order, with the first matching hypothesis, that nothing
-overflows while the flag is obeyed, that the accumulator never mixes two
-passes, and that trial work and the return FIFO keep moving. It is run at the
-sizes below, each with an output stage of 2 lines. The starvation run keeps the threshold out of the way, and the
-two flow runs set THRESHOLD to the queue depth less the lines after the flag
-less 2, the second with a trial queue deeper than the return FIFO.
+``ckc_messages.m`` follows a line through the inline pipeline, the trial
+queue, the sequencer, the lanes, the return FIFO with the read data waiting at
+the macro outputs, and the output stage. The scheduler keeps the flag rules
+and the receiver may stall in any cycle. A result that meets a state that does
+not expect it is an error. The model checks that every tag is answered once,
+in completion order, with the first matching hypothesis, that no store
+overflows and no completion is dropped while the flag is obeyed, that read
+data is never overwritten before the output stage takes it, that the
+accumulator never mixes two passes, and that trial work and the return FIFO
+keep moving. The starvation run keeps the threshold out of the way. The two
+flow runs set THRESHOLD to the queue depth less the lines after the flag less
+2, the second with a trial queue deeper than the return FIFO.
+
+The runs of the message model use the sizes below. The return path is the FIFO
+plus the two-line output stage in every run.
 
 =========================  ====  ==========  =====  ====  ===========  =========  =========
 Run                        Tags  Line kinds  Queue  FIFO  Lines after  THRESHOLD  States
                                                           the flag
 =========================  ====  ==========  =====  ====  ===========  =========  =========
-``messages``               3     15          3      2     1            15         3,173,320
-``messages_starvation``    6     3           6      4     1            15         753,502
-``messages_flow``          5     5           3      1     1            0          8,796
-``messages_flow_queue``    6     3           4      2     0            2          6,528
+``messages``               3     15          3      2     1            15         1,399,894
+``messages_starvation``    6     3           6      4     1            15           547,066
+``messages_flow``          5     5           3      1     1            0              3,156
+``messages_flow_queue``    6     3           4      2     0            2              6,618
 =========================  ====  ==========  =====  ====  ===========  =========  =========
 
 ``ckc_sequencer.m`` models the sequencer and the engine cycle by cycle: the
-queue read, the trial register, the erasure decoder, the holding and feeder
-registers, the lanes, the trial accumulator, the MAC and compare registers,
-the match action and the rebuild. Inline lines appear only as the resources
-they take: the decoder in their syndrome cycle, the lanes in cycles 3 and 4,
-and the queue port or the return buffer at their verdict. It checks that the
-first match is returned with data rebuilt for that hypothesis, that a
-matching line is never poisoned, that a late result never meets the next
-line, that the trial register is not reloaded before its completion is
-accepted, and that a line completes while no inline line takes a resource.
-It runs with 3 lines, 4 hypotheses, 2 groups a pass, a lane delay of 5 and a
-trial queue of one line, and explores 1,794,870 states. The largest run,
-``messages``, takes about 3 minutes on one thread.
+queue read, the trial register and its four states, the erasure decoder, the
+holding and feeder registers, the lanes, the trial accumulator, the MAC and
+compare registers, the match action and the rebuild. Inline lines appear only
+as the resources they take: the decoder in their syndrome cycle when they
+carry a hint, the lanes in cycles 3 and 4, and the queue port or the return
+buffer at their verdict. The model checks that the first match is returned
+with data rebuilt for that hypothesis, that a matching line is never
+poisoned, that a pass is counted from its grant to its compare, that a late
+result never meets the next line, that the trial register is neither reloaded
+before its completion is accepted nor released with a pass in flight, and
+that a line completes while no inline line takes a resource. It runs with
+3 lines, 4 hypotheses of which 2 need no rebuild, 2 groups a pass, a lane
+delay of 5 and a trial queue of one line, and explores 1,028,381 states.
 
-Both models leave out the data and the cipher (a line is its pattern of
-matching hypotheses), the ring, the configuration and the resets, and
-``LANES`` = 5. They stand 3 or 4 hypotheses for 10, 3 pipeline stages for
-the 14-cycle inline path, 2 or 5 lane stages for 7, a starvation limit of 4
-cycles for 32, and stores of 1 to 6 lines for 64. The messages model has no
-erasure decoder and no rebuild, and the sequencer model has no return buffer
-and no flag.
+The models leave out the data and the cipher (a line is its pattern of
+matching hypotheses), the ring, the configuration, the resets, the counters
+and ``LANES`` = 5. They stand 3 or 4 hypotheses for 10, 3 pipeline stages for
+the 14-cycle inline path, 2 or 5 lane stages for 7, a starvation limit of
+4 cycles for 32, and stores of 1 to 6 lines for 64. Progress is checked as a
+bounded wait at these sizes (10 cycles without a trial group, 5 cycles from
+the last pass to the completion and 3 cycles of a stalled FIFO in the message
+model, 26 cycles in the sequencer model), so the bounds do not carry over to
+the full design. The message model starts a pass with its first group and has
+no holding register, and the sequencer model has no return buffer and no flag.
+Both take the macros to keep ``rd_out`` through a write, as section 7 states.
+A scheduler that ignores the flag is not modelled, so the overflow events are
+not checked here.
 
 The models established the following rules, which the RTL keeps:
 
-1. The return occupancy counts the trial queue. Without it, lines queued
-   behind a ``cr_ready`` stall later overflowed the FIFO although the
-   scheduler obeyed the flag. The flow runs cover it.
-2. A queue read in flight counts as pending trial work. Without it, the
-   starvation count restarted in the cycle between the read and the load.
-   The starvation run covers it.
+1. The return occupancy counts the trial queue, because lines queued behind a
+   ``cr_ready`` stall otherwise overflow the FIFO while the flag is obeyed.
+2. A queue read in flight counts as pending trial work, because the
+   starvation count otherwise restarts between the read and the load.
 3. THRESHOLD is at most min(queue, FIFO + output stage) less the lines after
    the flag less 2, which is 52 for 10 lines.
-4. The trial register is reloaded only when every granted pass has reached
+4. A granted pass is fed to its last group even after a match, because an
+   abandoned pass leaves the trial accumulator holding its first group.
+5. The pick stops in the cycle in which the match is seen, because a pass
+   granted in that cycle is taken for the rebuild of another hypothesis.
+6. The matched device is rebuilt only when the holding register is free,
+   because the rebuilt device otherwise overwrites a pass still being fed.
+7. The first match is latched and the results of later passes are discarded.
+8. The trial register is reloaded only when every granted pass has reached
    the compare register and its completion has been accepted.
-5. A line's outcome is decided only when none of its passes is in the MAC or
-   compare register.
-6. The first match is latched and later results are discarded.
-7. The trial register stays held until its completion is accepted.
-8. An inline completion wins over a trial completion in the same cycle.
-9. A completion bypasses the FIFO only when the FIFO is empty and no read is
-   in flight.
-10. The sequencer does not return to idle before its passes have drained.
-11. Pending trial work includes a trial register with passes left to issue.
+9. An inline completion wins over a trial completion in the same cycle.
+10. A FIFO read is issued only when the data waiting at the macro outputs is
+    certain to be taken, because the read otherwise overwrites it.
+11. A completion bypasses the FIFO only when the FIFO is empty, no read data
+    is waiting and the second entry is empty, because it otherwise replaces
+    the waiting line.

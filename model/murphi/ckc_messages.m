@@ -4,15 +4,19 @@
 -- -----------------------------------------------------------------------------
 
 -- One rule firing is one clk cycle with 4 lanes. Three hypotheses stand for
--- ten, three pipeline stages for the fourteen-cycle inline path, two lane
--- stages for the cipher and STARVE cycles for the 32-cycle starvation limit.
+-- ten, and those from HIGH up stand for 8 and 9, which need no rebuild. Three
+-- pipeline stages stand for the fourteen-cycle inline path, two lane stages
+-- for the cipher and STARVE cycles for the 32-cycle starvation limit. A pass
+-- starts with its first group. The rebuild needs the erasure decoder, which a
+-- line at the port takes first.
 -- The constants below are for the run with every kind of line. run.py
--- overrides them for the starvation and flow-control runs. GAP_LIMIT and
--- WAIT_LIMIT are the longest waits that hold at these sizes.
+-- overrides them for the starvation and flow-control runs. GAP_LIMIT,
+-- WAIT_LIMIT and STALL_LIMIT are the longest waits that hold in these runs.
 
 const
   TAGS        : 3;
   HYPS        : 3;
+  HIGH        : 1;
   GROUPS      : 2;
   PIPE        : 3;
   LANE_DELAY  : 2;
@@ -23,8 +27,8 @@ const
   AFTER_FLAG  : 1;
   STARVE      : 4;
   GAP_LIMIT   : 10;
-  WAIT_LIMIT  : 4;
-  STALL_LIMIT : 4;
+  WAIT_LIMIT  : 5;
+  STALL_LIMIT : 3;
   CHOICES     : 15;
 
 type
@@ -82,6 +86,7 @@ var
   next_group   : group_t;
   found        : boolean;
   found_hyp    : hyp_t;
+  rebuild      : 0..2;
   outstanding  : 0..HYPS;
 
   lane         : array [1..LANE_DELAY] of word_t;
@@ -90,8 +95,8 @@ var
 
   fifo         : array [0..FIFO_DEPTH-1] of answer_t;
   fifo_count   : 0..FIFO_DEPTH;
-  fetch_valid  : boolean;
-  fetch        : answer_t;
+  arriving     : boolean;
+  waiting      : answer_t;
   stage        : array [0..STAGE_DEPTH-1] of answer_t;
   stage_count  : 0..STAGE_DEPTH;
   order        : array [0..FIFO_DEPTH+STAGE_DEPTH] of tag_t;
@@ -211,7 +216,7 @@ begin
       if fifo[k].tag = t then return true; end;
     end;
   end;
-  if fetch_valid & fetch.tag = t then return true; end;
+  if arriving & waiting.tag = t then return true; end;
   for k := 0 to STAGE_DEPTH - 1 do
     if k < stage_count then
       if stage[k].tag = t then return true; end;
@@ -230,8 +235,11 @@ var
   inline_done   : boolean;
   queue_write   : boolean;
   inline_answer : answer_t;
+  starting      : boolean;
+  feeding       : boolean;
   issuing       : boolean;
   take          : boolean;
+  rebuild_grant : boolean;
   last_group    : boolean;
   last_pass     : boolean;
   offer         : boolean;
@@ -243,12 +251,15 @@ var
   incoming_data : answer_t;
   bypass        : boolean;
   fifo_write    : boolean;
+  fifo_full     : boolean;
   fifo_read     : boolean;
+  pop           : boolean;
+  push          : boolean;
   inflight      : 0..PIPE;
   busy          : 0..1;
   pending       : boolean;
   work          : boolean;
-  waiting       : boolean;
+  stalled       : boolean;
   queue_level   : 0..QUEUE_DEPTH;
   return_level  : 0..FIFO_DEPTH+STAGE_DEPTH;
   next_count    : 0..STARVE;
@@ -270,11 +281,20 @@ begin
   end;
 
   -- trial issue and completion offer
-  issuing := seq_state = ACTIVE & !found & next_hyp < HYPS;
+  first_match := result.valid & result.match & seq_state = ACTIVE & !found;
+  feeding := (seq_state = ACTIVE | seq_state = DRAIN) & next_group > 0;
+  starting := seq_state = ACTIVE & next_group = 0 & !found & !first_match
+              & next_hyp < HYPS;
+  issuing := feeding | starting;
   take := issuing & !slot_busy;
   last_group := take & next_group = GROUPS - 1;
-  last_pass := last_group & NextHyp(next_hyp + 1, line[seq_tag].ih) = HYPS;
-  offer := seq_state = ACTIVE & (found | (next_hyp = HYPS & outstanding = 0));
+  last_pass := last_group
+               & (found | NextHyp(next_hyp + 1, line[seq_tag].ih) = HYPS);
+  rebuild_grant := seq_state = ACTIVE & found & found_hyp < HIGH & rebuild = 0
+                   & !feeding & !port.valid;
+  offer := seq_state = ACTIVE
+           & ((found & (found_hyp >= HIGH | rebuild = 2))
+              | (!found & next_hyp = HYPS & outstanding = 0));
   accept := offer & !inline_done;
   if offer then
     trial_answer.tag := seq_tag;
@@ -287,7 +307,6 @@ begin
     end;
   end;
   read := seq_state = IDLE & queue_count > 0 & !queue_write;
-  first_match := result.valid & result.match & seq_state = ACTIVE & !found;
 
   -- return buffer routing
   assert !(inline_done & accept) "two completions in one cycle";
@@ -297,10 +316,12 @@ begin
   elsif accept then
     incoming_data := trial_answer;
   end;
-  bypass := incoming & fifo_count = 0 & !fetch_valid & stage_count < STAGE_DEPTH;
+  bypass := incoming & fifo_count = 0 & !arriving & stage_count < STAGE_DEPTH;
+  fifo_full := fifo_count = FIFO_DEPTH | (fifo_count = FIFO_DEPTH - 1 & arriving);
   fifo_write := incoming & !bypass;
-  fifo_read := fifo_count > 0 & !fifo_write
-               & stage_count + (fetch_valid ? 1 : 0) < STAGE_DEPTH;
+  fifo_read := fifo_count > 0 & !fifo_write & (!arriving | stage_count < STAGE_DEPTH);
+  pop := stage_count > 0 & ready;
+  push := (bypass | arriving) & (stage_count < STAGE_DEPTH | pop);
 
   -- flag terms
   inflight := 0;
@@ -314,9 +335,9 @@ begin
   -- The progress check keeps its own copy of the pending term, so that a
   -- change to the flag's term cannot hide a starved line.
   work := queue_count > 0 | seq_state = READ | issuing;
-  waiting := seq_state = ACTIVE & !issuing;
+  stalled := seq_state = ACTIVE & !issuing;
   queue_level := queue_count;
-  return_level := fifo_count + stage_count;
+  return_level := fifo_count + (arriving ? 1 : 0) + stage_count;
   if pending & !take then
     next_count := starve_count = STARVE ? STARVE : starve_count + 1;
   else
@@ -328,7 +349,7 @@ begin
   -- ---------------------------------------------------------------------------
 
   -- output port
-  if stage_count > 0 & ready then
+  if pop then
     popped := stage[0];
     assert line[popped.tag].live "tag answered twice or never read";
     assert order[0] = popped.tag "line left out of completion order";
@@ -354,23 +375,21 @@ begin
   end;
 
   -- output stage refill
-  if fetch_valid then
+  if push then
     assert stage_count < STAGE_DEPTH "output stage overflow";
-    stage[stage_count] := fetch;
-    stage_count := stage_count + 1;
-  end;
-  if bypass then
-    assert stage_count < STAGE_DEPTH "output stage overflow";
-    stage[stage_count] := incoming_data;
+    stage[stage_count] := arriving ? waiting : incoming_data;
     stage_count := stage_count + 1;
   end;
 
-  -- return FIFO
-  fetch_valid := false;
-  undefine fetch;
+  -- return FIFO and its read data
+  if push | !arriving then
+    arriving := false;
+    undefine waiting;
+  end;
   if fifo_read then
-    fetch_valid := true;
-    fetch := fifo[0];
+    assert !arriving "read data overwritten before the output stage took it";
+    arriving := true;
+    waiting := fifo[0];
     for k := 0 to FIFO_DEPTH - 1 do
       if k + 1 < fifo_count then
         fifo[k] := fifo[k + 1];
@@ -380,7 +399,7 @@ begin
     undefine fifo[fifo_count];
   end;
   if fifo_write then
-    assert fifo_count < FIFO_DEPTH "completion dropped at a full return FIFO";
+    assert !fifo_full "completion dropped at a full return FIFO";
     fifo[fifo_count] := incoming_data;
     fifo_count := fifo_count + 1;
   end;
@@ -400,20 +419,36 @@ begin
     found := true;
     found_hyp := result.hyp;
   end;
+  if seq_state = ACTIVE & rebuild = 1 then
+    rebuild := 2;
+  end;
+  if rebuild_grant then
+    rebuild := 1;
+  end;
 
   -- trial issue
+  -- The line can leave the block while its last pass is still fed, so a
+  -- group fed in the drain state carries no match.
   if take then
-    assert next_hyp != line[seq_tag].ih "inline hypothesis replayed";
     word.valid := true;
     word.tag := seq_tag;
     word.gen := seq_gen;
     word.hyp := next_hyp;
     word.group := next_group;
-    word.match := line[seq_tag].hit[next_hyp];
-    if last_group then
+    if seq_state = ACTIVE then
+      word.match := line[seq_tag].hit[next_hyp];
+    else
+      word.match := false;
+    end;
+    if next_group = 0 then
+      assert next_hyp != line[seq_tag].ih "inline hypothesis replayed";
       outstanding := outstanding + 1;
+    end;
+    if last_group then
       next_group := 0;
-      next_hyp := NextHyp(next_hyp + 1, line[seq_tag].ih);
+      if seq_state = ACTIVE then
+        next_hyp := NextHyp(next_hyp + 1, line[seq_tag].ih);
+      end;
     else
       next_group := next_group + 1;
     end;
@@ -426,6 +461,7 @@ begin
   ClearWord(result);
   if exiting.valid then
     if exiting.group = 0 then
+      assert !acc.valid "accumulator mixes two passes";
       acc := exiting;
     end;
     if exiting.group = GROUPS - 1 then
@@ -455,12 +491,13 @@ begin
         undefine queue[queue_count];
       end;
     case READ:
+      assert outstanding = 0 "trial register loaded with passes outstanding";
       seq_state := ACTIVE;
       seq_gen := !seq_gen;
       next_hyp := NextHyp(0, line[seq_tag].ih);
       next_group := 0;
       found := false;
-      outstanding := 0;
+      rebuild := 0;
     case ACTIVE:
       if accept then
         seq_state := outstanding > 0 ? DRAIN : IDLE;
@@ -472,16 +509,17 @@ begin
   end;
   if seq_state = IDLE then
     undefine seq_tag;
+  end;
+  if seq_state = IDLE | seq_state = READ then
     undefine next_hyp;
     undefine next_group;
     undefine found;
-    undefine found_hyp;
-    outstanding := 0;
-  elsif seq_state != ACTIVE then
+  elsif seq_state = DRAIN & next_group = 0 then
     undefine next_hyp;
-    undefine next_group;
-    undefine found;
+  end;
+  if seq_state != ACTIVE then
     undefine found_hyp;
+    undefine rebuild;
   elsif !found then
     undefine found_hyp;
   end;
@@ -532,7 +570,7 @@ begin
   else
     gap := 0;
   end;
-  if waiting & !accept then
+  if stalled & !accept then
     assert wait < WAIT_LIMIT "trial line not completed after its last pass";
     wait := wait + 1;
   else
@@ -583,7 +621,7 @@ begin
   ClearWord(acc);
   ClearWord(result);
   fifo_count := 0;
-  fetch_valid := false;
+  arriving := false;
   stage_count := 0;
   order_count := 0;
   flag := false;
@@ -604,4 +642,5 @@ invariant "every line read and not answered is held in the block"
   forall t : tag_t do line[t].live -> Held(t) end;
 
 invariant "flag follows the starvation state"
-  starve_flag -> (queue_count > 0 | seq_state = READ | seq_state = ACTIVE);
+  starve_flag -> (queue_count > 0 | seq_state = READ | seq_state = ACTIVE
+                  | (seq_state = DRAIN & next_group > 0));

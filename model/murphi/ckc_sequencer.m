@@ -4,21 +4,23 @@
 -- -----------------------------------------------------------------------------
 
 -- One rule firing is one clk cycle with 4 lanes. Four hypotheses stand for
--- ten and the trial queue holds one line. The cipher lanes are a fixed delay
--- of LANE_DELAY stages, five instead of seven to keep the run short, which
--- still leaves passes in flight when a match returns. Inline lines appear
--- only as the resources they take: the erasure decoder in their syndrome
--- cycle, the lanes in cycles 3 and 4, and the queue port or the return buffer
--- at their verdict. QUIET_LIMIT is the longest a line may wait at these sizes
--- while no inline line takes a resource.
+-- ten, and hypotheses from HIGH up stand for 8 and 9, which need no rebuild.
+-- The trial queue holds one line. The cipher lanes are a fixed delay of
+-- LANE_DELAY stages, five instead of seven to keep the run short, which still
+-- leaves passes in flight when a match returns. Inline lines appear only as
+-- the resources they take: the erasure decoder in their syndrome cycle when
+-- they carry a hint, the lanes in cycles 3 and 4, and the queue port or the
+-- return buffer at their verdict. QUIET_LIMIT is the longest a line may wait
+-- at these sizes while no inline line takes a resource.
 
 const
   LINES       : 3;
   HYPS        : 4;
+  HIGH        : 2;
   GROUPS      : 2;
   LANE_DELAY  : 5;
   QUEUE_DEPTH : 1;
-  QUIET_LIMIT : 21;
+  QUIET_LIMIT : 26;
   CHOICES     : 16;
 
 type
@@ -27,6 +29,8 @@ type
   pick_t  : 0..HYPS;
   group_t : 0..GROUPS-1;
   event_t : enum { NONE, INLINE_DONE, QUEUE_WRITE };
+  state_t : enum { IDLE, READ, ACTIVE, DRAIN };
+  port_t  : enum { NO_LINE, PLAIN, HINTED };
 
   entry_t : record
     used     : boolean;
@@ -42,12 +46,17 @@ type
     group : group_t;
   end;
 
-  erasure_t : record
-    valid   : boolean;
+  erased_t : record
+    valid : boolean;
+    line  : line_t;
+    hyp   : hyp_t;
+  end;
+
+  holder_t : record
+    feeding : boolean;
+    group   : group_t;
     line    : line_t;
     hyp     : hyp_t;
-    loaded  : 0..GROUPS;
-    rebuild : boolean;
   end;
 
   compare_t : record
@@ -64,24 +73,24 @@ type
 var
   entry         : array [line_t] of entry_t;
   arrive        : array [1..4] of boolean;
+  hinted        : array [1..2] of boolean;
   verdict_last  : boolean;
   event         : event_t;
   event_line    : line_t;
 
   queue         : array [0..QUEUE_DEPTH-1] of line_t;
   queue_count   : 0..QUEUE_DEPTH;
-  read_valid    : boolean;
-  read_line     : line_t;
 
-  reg_valid     : boolean;
+  state         : state_t;
   reg_line      : line_t;
-  reg_done      : boolean;
-  pick          : pick_t;
-  matched       : boolean;
-  matched_hyp   : hyp_t;
+  next_hyp      : pick_t;
+  found         : boolean;
+  found_hyp     : hyp_t;
+  rebuilt_ready : boolean;
   outstanding   : 0..HYPS;
 
-  erasure       : erasure_t;
+  erased        : erased_t;
+  holder        : holder_t;
   feeder        : word_t;
   lane          : array [1..LANE_DELAY] of word_t;
   acc           : word_t;
@@ -124,13 +133,11 @@ begin
   undefine w.group;
 end;
 
-procedure ClearErasure();
+procedure ClearErased();
 begin
-  erasure.valid := false;
-  undefine erasure.line;
-  undefine erasure.hyp;
-  undefine erasure.loaded;
-  undefine erasure.rebuild;
+  erased.valid := false;
+  undefine erased.line;
+  undefine erased.hyp;
 end;
 
 procedure ClearCompare();
@@ -143,14 +150,14 @@ end;
 
 function Referenced(l : line_t) : boolean;
 begin
-  if reg_valid & reg_line = l then return true; end;
-  if read_valid & read_line = l then return true; end;
+  if state != IDLE & reg_line = l then return true; end;
   for k := 0 to QUEUE_DEPTH - 1 do
     if k < queue_count then
       if queue[k] = l then return true; end;
     end;
   end;
-  if erasure.valid & erasure.line = l then return true; end;
+  if erased.valid & erased.line = l then return true; end;
+  if holder.feeding & holder.line = l then return true; end;
   if feeder.valid & feeder.line = l then return true; end;
   for k := 1 to LANE_DELAY do
     if lane[k].valid & lane[k].line = l then return true; end;
@@ -190,65 +197,88 @@ end;
 -- One clock cycle
 -- -----------------------------------------------------------------------------
 
-procedure Cycle(port : boolean);
+procedure Cycle(port : port_t);
 var
-  slot_busy    : boolean;
-  decoder_busy : boolean;
-  inline_done  : boolean;
-  queue_write  : boolean;
-  take         : boolean;
-  first_hit    : boolean;
-  stop         : boolean;
-  feed         : boolean;
-  freed        : boolean;
-  picks        : boolean;
-  rebuilds     : boolean;
-  exhausted    : boolean;
-  offer        : boolean;
-  accept       : boolean;
-  read         : boolean;
-  load         : boolean;
-  quiet_cycle  : boolean;
-  trial_work   : boolean;
-  hit_hyp      : hyp_t;
-  exiting      : word_t;
+  slot_busy       : boolean;
+  decoder_busy    : boolean;
+  inline_done     : boolean;
+  queue_write     : boolean;
+  match_seen      : boolean;
+  more_passes     : boolean;
+  pass_fresh      : boolean;
+  rebuilt_fresh   : boolean;
+  current         : word_t;
+  current_last    : boolean;
+  take            : boolean;
+  feeder_load     : boolean;
+  holder_free     : boolean;
+  pass_request    : boolean;
+  rebuild_request : boolean;
+  grant           : boolean;
+  pass_grant      : boolean;
+  offer           : boolean;
+  accept          : boolean;
+  read            : boolean;
+  trial_done      : boolean;
+  quiet_cycle     : boolean;
+  trial_work      : boolean;
+  hit_hyp         : hyp_t;
+  exiting         : word_t;
 begin
   -- inline resources
   slot_busy := arrive[3] | arrive[4];
-  decoder_busy := arrive[2];
+  decoder_busy := arrive[2] & hinted[2];
   inline_done := event = INLINE_DONE;
   queue_write := event = QUEUE_WRITE;
 
-  -- match action, from the compare register
-  first_hit := compare.valid & compare.match & reg_valid & !reg_done & !matched;
-  if first_hit then
+  -- match seen at the compare register
+  trial_done := compare.valid;
+  match_seen := state = ACTIVE & !found & compare.valid & compare.match;
+  if match_seen then
     hit_hyp := compare.hyp;
   end;
-  stop := matched | first_hit;
+  more_passes := state = ACTIVE & next_hyp < HYPS;
 
-  -- issue
+  -- holding register and feeder
+  pass_fresh := erased.valid & !found;
+  rebuilt_fresh := erased.valid & found;
+  if holder.feeding then
+    current.valid := true;
+    current.line := holder.line;
+    current.hyp := holder.hyp;
+    current.group := holder.group;
+  elsif pass_fresh then
+    current.valid := true;
+    current.line := erased.line;
+    current.hyp := erased.hyp;
+    current.group := 0;
+  else
+    ClearWord(current);
+  end;
+  current_last := current.valid & current.group = GROUPS - 1;
   take := feeder.valid & !slot_busy;
-  feed := erasure.valid & !erasure.rebuild & erasure.loaded < GROUPS
-          & (!feeder.valid | take) & !stop;
-  freed := !erasure.valid | (feed & erasure.loaded = GROUPS - 1);
-  picks := reg_valid & !reg_done & !stop & pick < HYPS & !decoder_busy & freed;
-  rebuilds := matched & !reg_done & !erasure.valid & !decoder_busy;
+  feeder_load := current.valid & (!feeder.valid | take);
+  holder_free := !current.valid | (feeder_load & current_last);
+
+  -- decoder requests, inline first
+  pass_request := state = ACTIVE & !found & !match_seen & more_passes & holder_free;
+  rebuild_request := state = ACTIVE & found & found_hyp < HIGH & !rebuilt_ready
+                     & !rebuilt_fresh & holder_free;
+  grant := (pass_request | rebuild_request) & !decoder_busy;
+  pass_grant := grant & !found;
 
   -- completion
-  exhausted := !matched & pick = HYPS & !erasure.valid & !feeder.valid
-               & outstanding = 0 & !compare.valid;
-  offer := reg_valid & !reg_done
-           & ((matched & erasure.valid & erasure.rebuild) | exhausted);
+  offer := state = ACTIVE
+           & ((found & (found_hyp >= HIGH | rebuilt_ready))
+              | (!found & !more_passes & outstanding = 0));
   accept := offer & !inline_done;
 
-  -- reload
-  read := (!reg_valid | reg_done) & outstanding = 0 & queue_count > 0
-          & !read_valid & !queue_write;
-  load := read_valid;
+  -- queue read
+  read := state = IDLE & queue_count > 0 & !queue_write;
 
-  quiet_cycle := !arrive[1] & !arrive[2] & !arrive[3] & !arrive[4] & !port
+  quiet_cycle := !arrive[1] & !arrive[2] & !arrive[3] & !arrive[4] & port = NO_LINE
                  & event = NONE;
-  trial_work := (reg_valid & !reg_done) | queue_count > 0 | read_valid;
+  trial_work := state != IDLE | queue_count > 0;
 
   -- ---------------------------------------------------------------------------
   -- Edge
@@ -257,40 +287,49 @@ begin
   -- completion into the return buffer
   if accept then
     assert !entry[reg_line].answered "line answered twice";
-    if matched then
-      assert FirstMatch(reg_line) = matched_hyp "wrong hypothesis returned";
-      assert erasure.line = reg_line & erasure.hyp = matched_hyp
-        "corrected data rebuilt for another hypothesis";
+    if found then
+      assert FirstMatch(reg_line) = found_hyp "wrong hypothesis returned";
+      if found_hyp < HIGH then
+        assert holder.line = reg_line & holder.hyp = found_hyp
+          "corrected data rebuilt for another hypothesis";
+      end;
     else
       assert FirstMatch(reg_line) = HYPS "matching line returned poisoned";
     end;
     entry[reg_line].answered := true;
-    reg_done := true;
-    ClearErasure();
   end;
 
   -- compare register
   ClearCompare();
   if mac.valid then
-    assert reg_valid & reg_line = mac.line "late result compared against the next line";
-    assert outstanding > 0 "compare result with no pass outstanding";
+    assert (state = ACTIVE | state = DRAIN) & reg_line = mac.line
+      "late result compared against the next line";
     compare.valid := true;
     compare.line := mac.line;
     compare.hyp := mac.hyp;
     compare.match := entry[mac.line].hit[mac.hyp];
-    outstanding := outstanding - 1;
   end;
+
+  -- passes from grant to compare
+  if trial_done then
+    assert outstanding > 0 "compare result with no pass outstanding";
+  end;
+  outstanding := outstanding + (pass_grant ? 1 : 0) - (trial_done ? 1 : 0);
 
   -- accumulator and MAC register
   exiting := lane[LANE_DELAY];
   ClearWord(mac);
   if exiting.valid then
     if exiting.group = 0 then
+      assert !acc.valid "accumulator mixes two passes";
       acc := exiting;
+    else
+      assert acc.valid & acc.line = exiting.line & acc.hyp = exiting.hyp
+             & acc.group + 1 = exiting.group
+        "accumulator mixes two passes";
+      acc.group := exiting.group;
     end;
     if exiting.group = GROUPS - 1 then
-      assert acc.valid & acc.line = exiting.line & acc.hyp = exiting.hyp
-        "accumulator mixes two passes";
       mac := exiting;
       ClearWord(acc);
     end;
@@ -302,79 +341,105 @@ begin
   end;
   if take then
     lane[1] := feeder;
-    if feeder.group = GROUPS - 1 then
-      outstanding := outstanding + 1;
-    end;
   else
     ClearWord(lane[1]);
   end;
 
-  -- feeder and erasure register
-  if feed then
-    feeder.valid := true;
-    feeder.line := erasure.line;
-    feeder.hyp := erasure.hyp;
-    feeder.group := erasure.loaded;
-    erasure.loaded := erasure.loaded + 1;
-  elsif take | stop then
+  -- feeder register
+  if feeder_load then
+    feeder := current;
+  elsif take then
     ClearWord(feeder);
   end;
-  if stop & erasure.valid & !erasure.rebuild then
-    ClearErasure();
-  elsif freed & erasure.valid & !erasure.rebuild then
-    ClearErasure();
+
+  -- holding register
+  holder.feeding := current.valid & !(feeder_load & current_last);
+  if holder.feeding then
+    holder.line := current.line;
+    holder.hyp := current.hyp;
+    holder.group := current.group + (feeder_load ? 1 : 0);
   end;
-  if picks then
-    assert pick != entry[reg_line].ih "inline hypothesis replayed";
-    erasure.valid := true;
-    erasure.line := reg_line;
-    erasure.hyp := pick;
-    erasure.loaded := 0;
-    erasure.rebuild := false;
-    pick := NextHyp(pick + 1, entry[reg_line].ih);
+  if rebuilt_fresh then
+    assert !holder.feeding "rebuilt device overwrites a pass being fed";
+    holder.line := erased.line;
+    holder.hyp := erased.hyp;
   end;
-  if rebuilds then
-    erasure.valid := true;
-    erasure.line := reg_line;
-    erasure.hyp := matched_hyp;
-    undefine erasure.loaded;
-    erasure.rebuild := true;
+
+  -- erasure register
+  if grant then
+    erased.valid := true;
+    erased.line := reg_line;
+    if found then
+      erased.hyp := found_hyp;
+    else
+      assert next_hyp != entry[reg_line].ih "inline hypothesis replayed";
+      erased.hyp := next_hyp;
+    end;
+  else
+    ClearErased();
   end;
-  if first_hit then
-    matched := true;
-    matched_hyp := hit_hyp;
+  if pass_grant then
+    next_hyp := NextHyp(next_hyp + 1, entry[reg_line].ih);
+  end;
+
+  -- match and rebuild
+  if rebuilt_fresh then
+    rebuilt_ready := true;
+  end;
+  if match_seen then
+    found := true;
+    found_hyp := hit_hyp;
   end;
 
   -- trial register
-  if load then
-    assert !reg_valid | reg_done "trial register reloaded before its completion was accepted";
-    reg_valid := true;
-    reg_line := read_line;
-    reg_done := false;
-    matched := false;
-    undefine matched_hyp;
-    pick := NextHyp(0, entry[read_line].ih);
-  end;
-  read_valid := false;
-  undefine read_line;
-  if read then
-    read_valid := true;
-    read_line := queue[0];
-    for k := 0 to QUEUE_DEPTH - 1 do
-      if k + 1 < queue_count then
-        queue[k] := queue[k + 1];
+  switch state
+    case IDLE:
+      if read then
+        state := READ;
+        reg_line := queue[0];
+        for k := 0 to QUEUE_DEPTH - 1 do
+          if k + 1 < queue_count then
+            queue[k] := queue[k + 1];
+          end;
+        end;
+        queue_count := queue_count - 1;
+        undefine queue[queue_count];
       end;
-    end;
-    queue_count := queue_count - 1;
-    undefine queue[queue_count];
+    case READ:
+      assert outstanding = 0 "trial register loaded with passes outstanding";
+      state := ACTIVE;
+      next_hyp := NextHyp(0, entry[reg_line].ih);
+      found := false;
+      rebuilt_ready := false;
+    case ACTIVE:
+      if accept then
+        state := outstanding = 0 ? IDLE : DRAIN;
+      end;
+    case DRAIN:
+      if outstanding = 0 then
+        state := IDLE;
+      end;
   end;
-  if reg_valid & reg_done & outstanding = 0 & !load then
-    reg_valid := false;
+  if state = IDLE then
     undefine reg_line;
-    reg_done := false;
-    pick := HYPS;
-    matched := false;
-    undefine matched_hyp;
+  end;
+  if state != ACTIVE then
+    undefine next_hyp;
+    undefine found_hyp;
+    rebuilt_ready := false;
+  end;
+  if state = IDLE | state = READ then
+    found := false;
+  end;
+  if !found then
+    undefine found_hyp;
+  end;
+  if !holder.feeding & !rebuilt_ready then
+    undefine holder.group;
+    undefine holder.line;
+    undefine holder.hyp;
+  elsif !holder.feeding then
+    undefine holder.group;
   end;
 
   -- trial queue
@@ -389,7 +454,9 @@ begin
   for k := 4 to 2 by -1 do
     arrive[k] := arrive[k - 1];
   end;
-  arrive[1] := port;
+  arrive[1] := port != NO_LINE;
+  hinted[2] := hinted[1];
+  hinted[1] := port = HINTED;
   verdict_last := inline_done | queue_write;
 
   -- free line entries
@@ -415,18 +482,18 @@ end;
 -- Rules
 -- -----------------------------------------------------------------------------
 
-ruleset port : boolean do
+ruleset port : port_t do
   rule "cycle"
-    !(port & arrive[1])
+    !(port != NO_LINE & arrive[1])
   ==>
   begin
     Cycle(port);
   end;
 end;
 
-ruleset port : boolean do
+ruleset port : port_t do
   rule "cycle with inline completion"
-    !(port & arrive[1]) & !verdict_last
+    !(port != NO_LINE & arrive[1]) & !verdict_last
   ==>
   begin
     event := INLINE_DONE;
@@ -434,9 +501,10 @@ ruleset port : boolean do
   end;
 end;
 
-ruleset port : boolean; l : line_t; c : 0..CHOICES-1 do
+ruleset port : port_t; l : line_t; c : 0..CHOICES-1 do
   rule "cycle with queue write"
-    !(port & arrive[1]) & !verdict_last & !entry[l].used & queue_count < QUEUE_DEPTH
+    !(port != NO_LINE & arrive[1]) & !verdict_last & !entry[l].used
+    & queue_count < QUEUE_DEPTH
   ==>
   begin
     MakeLine(l, c);
@@ -454,16 +522,17 @@ begin
   for k := 1 to 4 do
     arrive[k] := false;
   end;
+  hinted[1] := false;
+  hinted[2] := false;
   verdict_last := false;
   event := NONE;
   queue_count := 0;
-  read_valid := false;
-  reg_valid := false;
-  reg_done := false;
-  pick := HYPS;
-  matched := false;
+  state := IDLE;
+  found := false;
+  rebuilt_ready := false;
   outstanding := 0;
-  ClearErasure();
+  ClearErased();
+  holder.feeding := false;
   ClearWord(feeder);
   for k := 1 to LANE_DELAY do
     ClearWord(lane[k]);
@@ -478,9 +547,14 @@ end;
 -- Properties
 -- -----------------------------------------------------------------------------
 
-invariant "every line not answered is queued, being read or in the trial register"
+invariant "every line not answered is queued or in the trial register"
   forall l : line_t do
     (entry[l].used & !entry[l].answered) ->
-      ((queue_count > 0 & queue[0] = l) | (read_valid & read_line = l)
-       | (reg_valid & reg_line = l))
+      ((queue_count > 0 & queue[0] = l) | (state != IDLE & reg_line = l))
   end;
+
+invariant "trial register released with work in flight"
+  state = IDLE ->
+    (outstanding = 0 & !erased.valid & !holder.feeding & !feeder.valid
+     & !acc.valid & !mac.valid & !compare.valid
+     & forall k : 1..LANE_DELAY do !lane[k].valid end);
