@@ -1,0 +1,134 @@
+# -----------------------------------------------------------------------------
+# config.mk
+# ORFS settings for the maracayo_ckc block
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME     = maracayo_ckc
+export DESIGN_NICKNAME = maracayo_ckc
+export PLATFORM        = asap7
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+# DONT_USE_CELLS is given on make's command line by flow.mk, because the
+# platform's config.mk overwrites any value set here.
+
+# -----------------------------------------------------------------------------
+# Sources and constraints
+# -----------------------------------------------------------------------------
+
+FLOW_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(FLOW_SOURCES))
+
+# SDC_FILE is unset once the tree is built, so the path is kept under a name
+# of its own for post_cts.tcl.
+FLOW_SDC        ?= $(FLOW_DIR)/constraints/maracayo_ckc_func.sdc
+export FLOW_SDC
+export SDC_FILE  = $(FLOW_SDC)
+
+FAKERAMS               = fakeram7_64x256 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach ram,$(FAKERAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(FAKERAMS),$(LIB_DIR)/$(ram).lib)
+
+# -----------------------------------------------------------------------------
+# Corners and parasitics
+# -----------------------------------------------------------------------------
+
+# Synthesis maps at SS. The fakeram views are typical only and serve both corners.
+export CORNER                = WC
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# LVT first, so flops and clock buffers are LVT; SLVT is allowed for speed.
+export ASAP7_USE_VT          = LVT SLVT
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/rc.tcl
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+
+# The SDC sets the period through a variable, which ORFS does not parse.
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# The stock FAx1/HAxp5 adder map and ABC inside synth give slow logic at this clock.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# Every unpacked array becomes flip-flops (the SRAMs are macros). Arrays whose
+# entries have clock gates of their own are otherwise inferred as memories
+# with a write port per clock, which memory_map leaves unmapped.
+export SYNTH_SLANG_ARGS       = --no-implicit-memories
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Die and core come from the synthesized area (floorplan_size.py, run by flow.mk).
+FLOORPLAN_SIZE_MK = $(WORK_HOME)/maracayo_ckc_floorplan.mk
+-include $(FLOORPLAN_SIZE_MK)
+
+export PIN_ORDER_FILE      = $(FLOW_DIR)/pin_order.txt
+export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/place_pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/place_macros.tcl
+
+# Rows stop four rows short of each macro. The pin channels and hold bands
+# beyond that are kept sparse by place_macros.tcl.
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/place_slices.tcl
+export SLICE_SITES_FILE    = $(RESULTS_DIR)/slice_sites.txt
+
+# Stage metrics cost about half a minute each. path_classes.tcl reports timing.
+export SKIP_REPORT_METRICS = 1
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# A tenth above the starting utilization, to leave room for repair buffers
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+
+# Routability mode never reached its target on this block and took 15 of its
+# 21 minutes. Without it, global routing found no overflow and 7% less wire.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/release_blockages.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Timing repair runs in the hook, after the SDC is read again with the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Large buffers keep the insertion delay of a tree over 13,000 flops short.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Hold is repaired with 10 ps to spare, since sign-off times each corner alone.
+export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Signals stay on M2 to M7, and M8 and M9 carry only power.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+
+# The final report's drop analysis needs the M8 and M9 resistances in rc.tcl.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/rc.tcl

@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# flow.mk
+# Physical flow targets through OpenROAD-flow-scripts
+# -----------------------------------------------------------------------------
+
+# Included by the top Makefile, so the default goal is left as it was.
+FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_CONFIG    := $(CURDIR)/flow/config.mk
+FLOW_WORK      := $(CURDIR)/build/flow
+FLOW_STAMPS    := $(FLOW_WORK)/stamps
+FLOW_RESULTS   := $(FLOW_WORK)/results/asap7/maracayo_ckc/base
+FLOW_REPORTS   := $(FLOW_WORK)/reports/asap7/maracayo_ckc/base
+FLOW_PYTHON    ?= python3
+FLOW_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+
+# Six threads on every machine, so that placement repeats from run to run.
+FLOW_THREADS   := 6
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on make's command
+# line. DFFHQx4 has no scan twin, and synthesis would map every flop to it.
+FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+FLOW_SDC       ?= $(CURDIR)/flow/constraints/maracayo_ckc_func.sdc
+
+FLOW_ORFS_ARGS  = DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+                  NUM_CORES=$(FLOW_THREADS) FLOW_SDC=$(FLOW_SDC) \
+                  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_ORFS       = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $(FLOW_ORFS_ARGS)
+
+FLOW_SOURCES   := $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# -----------------------------------------------------------------------------
+# Stage inputs
+# -----------------------------------------------------------------------------
+
+FLOW_SYNTH_INPUTS   = design.json $(FLOW_SOURCES) $(FLOW_SDC) flow/scripts/rc.tcl
+
+FLOW_FLOOR_INPUTS   = $(FLOW_STAMPS)/synth flow/pin_order.txt \
+                      flow/scripts/floorplan_size.py flow/scripts/pin_order.py \
+                      flow/scripts/place_pins.tcl flow/scripts/scan_swap.tcl \
+                      flow/scripts/place_macros.tcl flow/scripts/pdn.tcl \
+                      flow/scripts/place_slices.tcl
+
+FLOW_GP_INPUTS      = $(FLOW_STAMPS)/floorplan
+FLOW_PLACE_INPUTS   = $(FLOW_STAMPS)/place-gp flow/scripts/release_blockages.tcl
+FLOW_CTS_INPUTS     = $(FLOW_STAMPS)/place flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/cts
+FLOW_FINISH_INPUTS  = $(FLOW_STAMPS)/route
+
+# -----------------------------------------------------------------------------
+# Stage runner
+# -----------------------------------------------------------------------------
+
+# A stage runs again when the hash of its inputs' content differs from the one
+# stored beside its result. Dates are ignored. The hash covers the ORFS
+# arguments and the settings of config.mk up to the banner of the next stage,
+# without comments, so a later stage's setting leaves the earlier stages standing.
+# $(1) stage, $(2) inputs, $(3) result, $(4) next banner in config.mk, $(5) commands
+define flow-stage
+	@mkdir -p $(FLOW_STAMPS)
+	@for input in $(2); do \
+	  test -f $$input || { echo "flow-$(1): input $$input is missing"; exit 1; }; \
+	done; \
+	hash=$$( { echo "$(FLOW_ORFS_ARGS)"; \
+	  sed -e '/^# $(4)$$/,$$d' -e 's/[#].*//' -e '/^[[:space:]]*$$/d' \
+	    -e 's/[[:space:]][[:space:]]*/ /g' flow/config.mk; cat $(2); } \
+	  | sha256sum | cut -c1-64 ); \
+	if [ -f $(3) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "flow-$(1): inputs unchanged, $(notdir $(3)) kept"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(5) || exit 1; \
+	  test -f $(3) || { echo "flow-$(1): $(3) was not written"; exit 1; }; \
+	  echo "$$hash" > $(FLOW_STAMPS)/$(1); \
+	  echo "flow-$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_WORK)/stage_times.log; \
+	fi
+endef
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-cts flow-route flow-all \
+        flow-timing flow-slices
+
+flow-synth:
+	$(call flow-stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,Floorplan,\
+	  $(FLOW_ORFS) clean_synth && $(FLOW_ORFS) synth)
+
+flow-floorplan: flow-synth
+	$(FLOW_PYTHON) flow/scripts/pin_order.py $(FLOW_WORK)/pin_order.txt
+	@cmp -s $(FLOW_WORK)/pin_order.txt flow/pin_order.txt || \
+	  { echo "flow/pin_order.txt differs from flow/scripts/pin_order.py's output"; exit 1; }
+	$(call flow-stage,floorplan,$(FLOW_FLOOR_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,Placement,\
+	  $(FLOW_PYTHON) flow/scripts/floorplan_size.py \
+	    --stat $(FLOW_REPORTS)/synth_stat.txt \
+	    --liberty $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	    --lef $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(FLOW_PLATFORM)/lef/fakeram7_64x28.lef \
+	    --output $(FLOW_WORK)/maracayo_ckc_floorplan.mk \
+	    --record $(FLOW_REPORTS)/floorplan_size.txt && \
+	  $(FLOW_ORFS) do-floorplan)
+
+flow-place-gp: flow-floorplan
+	$(call flow-stage,place-gp,$(FLOW_GP_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,Clock tree,\
+	  $(FLOW_ORFS) do-3_1_place_gp_skip_io && \
+	  $(FLOW_ORFS) do-3_2_place_iop && \
+	  $(FLOW_ORFS) do-3_3_place_gp)
+
+flow-place: flow-place-gp
+	$(call flow-stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,Clock tree,\
+	  $(FLOW_ORFS) do-3_4_place_resized && \
+	  $(FLOW_ORFS) do-3_5_place_dp && \
+	  $(FLOW_ORFS) do-3_place do-3_place.sdc)
+
+flow-cts: flow-place
+	$(call flow-stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,Routing,\
+	  $(FLOW_ORFS) do-cts)
+
+flow-route: flow-cts
+	$(call flow-stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,Finishing,\
+	  $(FLOW_ORFS) do-route)
+
+flow-all: flow-route
+	$(call flow-stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,end of file,\
+	  $(FLOW_ORFS) do-finish && $(FLOW_ORFS) do-gds)
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+FLOW_REPORT_DB  ?= 3_place
+FLOW_REPORT_SDC ?= 2_floorplan
+
+flow-timing:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/path_classes.tcl \
+	  RUN_LOG_NAME_STEM=path_classes_$(FLOW_REPORT_DB) \
+	  CLASS_DB=$(FLOW_REPORT_DB).odb CLASS_SDC=$(FLOW_REPORT_SDC).sdc
+
+flow-slices:
+	openroad -python -exit -no_splash flow/scripts/slice_report.py \
+	  $(FLOW_RESULTS)/$(FLOW_REPORT_DB).odb $(FLOW_RESULTS)/slice_sites.txt
+
+.DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
