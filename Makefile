@@ -28,7 +28,7 @@ LEGALIZED   ?= 0
 
 .PHONY: model-test model cases bench mutants lanes5 early \
         floorplan-check floorplan-check-fails synth floorplan place route \
-        final ci signoff signoff-run floorplan-check-final
+        final ci signoff signoff-run floorplan-check-final picture
 
 # =============================================================================
 # Model
@@ -152,3 +152,18 @@ signoff-run:
 
 floorplan-check-final:
 	$(MAKE) --no-print-directory floorplan-check PLACED_DB=$(FLOW_RESULTS)/6_final.odb LEGALIZED=1
+
+# =============================================================================
+# Layout picture
+# =============================================================================
+
+PICTURE_DB    ?= $(FLOW_RESULTS)/3_place.odb
+PICTURE       ?= runs/pictures/placed.png
+PYTHON_EXE    ?= python3
+
+picture:
+	@mkdir -p build $(dir $(PICTURE))
+	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_boxes.py \
+	  $(PICTURE_DB) build/layout_boxes.txt $(FLOW_RESULTS)/slice_sites.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/layout_picture.py \
+	  build/layout_boxes.txt $(PICTURE) 800

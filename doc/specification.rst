@@ -1167,3 +1167,28 @@ The models established the following rules, which the RTL keeps:
 11. A completion bypasses the FIFO only when the FIFO is empty, no read data
     is waiting and the second entry is empty, because it otherwise replaces
     the waiting line.
+
+17.4 Mutation results
+---------------------
+
+The sign-off mutation check draws 30 mutants over all modules and 20 more in
+control logic. The testbench catches 29 of the first and 18 of the second.
+Each of the three survivors changes nothing that the ports or ring registers
+can show, so no test can catch it. They are listed below.
+
+===============================  ==========================================================
+Survivor                         Why no port or register shows it
+===============================  ==========================================================
+``ckc_erasure``, division step   The ninth division feeds only the rebuild of device 9.
+                                 A hint for device 9 is taken as no hint, and hypothesis 9
+                                 uses the received data and MAC, so the rebuilt check
+                                 symbol reaches no output.
+``ckc_config``, ``apply`` in     ENABLE loads only on an applied transfer, which also sets
+the ``configured`` term          ``configured``, and both clear only on core reset. The
+                                 flag's ``!configured`` term is therefore implied by its
+                                 ``!enable`` term.
+``ckc_config``, ``snap_armed``   The bit matters only when the snapshot request is still
+stuck at 1                       high as the core's handshake reset ends. Every reset of at
+                                 least the 40 ns minimum also resets the ring's handshake,
+                                 which drops the request first.
+===============================  ==========================================================
