@@ -104,6 +104,19 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/release_blockages.tcl
 
 # -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# Chains are stitched after detailed placement. From there on the functional
+# SDC leaves scan_en and test_mode free, so that repair buffers the scan enable
+# and hold repair covers the shift paths. Earlier stages keep both at 0,
+# because synthesis writes the SDC that they read.
+SCAN_FREE_GOALS = run do-4% do-5% do-6% do-cts do-route do-finish
+ifneq ($(filter $(SCAN_FREE_GOALS),$(MAKECMDGOALS)),)
+export SCAN_FREE = 1
+endif
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 

@@ -45,8 +45,10 @@ FLOW_FLOOR_INPUTS   = $(FLOW_STAMPS)/synth flow/pin_order.txt \
 
 FLOW_GP_INPUTS      = $(FLOW_STAMPS)/floorplan
 FLOW_PLACE_INPUTS   = $(FLOW_STAMPS)/place-gp flow/scripts/release_blockages.tcl
-FLOW_CTS_INPUTS     = $(FLOW_STAMPS)/place flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
-FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/cts
+FLOW_SCAN_INPUTS    = $(FLOW_STAMPS)/place flow/scripts/scan_stitch.tcl
+FLOW_CTS_INPUTS     = $(FLOW_STAMPS)/scan flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+FLOW_GRT_INPUTS     = $(FLOW_STAMPS)/cts
+FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/grt
 FLOW_FINISH_INPUTS  = $(FLOW_STAMPS)/route
 
 # -----------------------------------------------------------------------------
@@ -83,8 +85,8 @@ endef
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-cts flow-route flow-all \
-        flow-timing flow-slices
+.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-scan flow-cts flow-grt flow-route \
+        flow-all flow-timing flow-slices
 
 flow-synth:
 	$(call flow-stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,Floorplan,\
@@ -104,24 +106,37 @@ flow-floorplan: flow-synth
 	  $(FLOW_ORFS) do-floorplan)
 
 flow-place-gp: flow-floorplan
-	$(call flow-stage,place-gp,$(FLOW_GP_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,Clock tree,\
+	$(call flow-stage,place-gp,$(FLOW_GP_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,Scan,\
 	  $(FLOW_ORFS) do-3_1_place_gp_skip_io && \
 	  $(FLOW_ORFS) do-3_2_place_iop && \
 	  $(FLOW_ORFS) do-3_3_place_gp)
 
 flow-place: flow-place-gp
-	$(call flow-stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,Clock tree,\
+	$(call flow-stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_RESULTS)/3_5_place_dp.odb,Scan,\
 	  $(FLOW_ORFS) do-3_4_place_resized && \
-	  $(FLOW_ORFS) do-3_5_place_dp && \
-	  $(FLOW_ORFS) do-3_place do-3_place.sdc)
+	  $(FLOW_ORFS) do-3_5_place_dp)
 
-flow-cts: flow-place
+# The stitched database stands in for ORFS's 3_place.odb, which the tree reads.
+flow-scan: flow-place
+	$(call flow-stage,scan,$(FLOW_SCAN_INPUTS),$(FLOW_RESULTS)/3_place.odb,Clock tree,\
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_stitch.tcl \
+	    RUN_LOG_NAME_STEM=3_6_scan && \
+	  cp $(FLOW_RESULTS)/3_6_scan.odb $(FLOW_RESULTS)/3_place.odb && \
+	  cp $(FLOW_RESULTS)/3_6_scan.sdc $(FLOW_RESULTS)/3_place.sdc)
+
+flow-cts: flow-scan
 	$(call flow-stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,Routing,\
 	  $(FLOW_ORFS) do-cts)
 
-flow-route: flow-cts
+# Global routing is a stage of its own, so that congestion and timing can be
+# judged before the hour of detailed routing.
+flow-grt: flow-cts
+	$(call flow-stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,Finishing,\
+	  $(FLOW_ORFS) do-5_1_grt)
+
+flow-route: flow-grt
 	$(call flow-stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,Finishing,\
-	  $(FLOW_ORFS) do-route)
+	  $(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 flow-all: flow-route
 	$(call flow-stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,end of file,\

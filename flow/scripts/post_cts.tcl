@@ -30,7 +30,9 @@ namespace eval sram_clocks {
     return {}
   }
 
-  # Leaf nets of the tree: buffer outputs that reach flop clock pins
+  # Leaf nets of the tree: buffer outputs that reach flop clock pins. Clock
+  # gates also have a CLK pin, but their leaves arrive about 100 ps ahead of
+  # the flops, which cost the first SRAM so hung 130 ps of setup.
   set leaves {}
   foreach net [$block getNets] {
     if { [$net getSigType] ne "CLOCK" } {
@@ -44,7 +46,8 @@ namespace eval sram_clocks {
         if { [string match BUF* [$master getName]] } {
           set driver [$iterm getInst]
         }
-      } elseif { [$master isSequential] && [[$iterm getMTerm] getName] eq "CLK" } {
+      } elseif { [$master isSequential] && ![string match ICG* [$master getName]]
+                 && [[$iterm getMTerm] getName] eq "CLK" } {
         set has_flop 1
       }
     }
@@ -86,6 +89,9 @@ namespace eval sram_clocks {
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# Static in both signed-off modes, and free only for the scan muxes' timing
+set_false_path -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
 repair_timing_helper
