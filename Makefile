@@ -19,16 +19,17 @@ PLACED_DB   ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 # as Yosys reads it, which the mutants check needs.
 CI_MUTANTS  ?= 1
 
-# Scan chains are stitched during global placement. CHAINS=0 checks a
-# database from before that step.
+# Scan chains are stitched after detailed placement, so the globally placed
+# database that CI checks has none, and the chains item stays open there under
+# its pending row. CHAINS=0 leaves the item out.
 CHAINS      ?= 1
 
 # Cells float over the macro halos until they are legalized.
 LEGALIZED   ?= 0
 
-.PHONY: model-test model cases bench mutants lanes5 early \
+.PHONY: model-test model cases bench mutants lanes5 xcheck xcheck-fails early \
         floorplan-check floorplan-check-fails synth floorplan place route \
-        final ci signoff signoff-run floorplan-check-final picture
+        final ci signoff signoff-run floorplan-check-final scan-shift slvt picture
 
 # =============================================================================
 # Model
@@ -60,6 +61,14 @@ mutants:
 
 lanes5:
 	$(PYTHON) scripts/bench_lanes5.py --config $(CONFIG) --work build/lanes5 --threads $(THREADS)
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py --work build/xcheck
+
+# The check must see an unknown cr_valid when its flop loses the reset.
+xcheck-fails:
+	$(PYTHON) scripts/xcheck.py --work build/xcheck_fails \
+	  --patch tests/cases/xcheck_cr_valid_no_reset.patch --expect-fail
 
 # =============================================================================
 # Physical flow
@@ -126,12 +135,13 @@ endef
 
 # Expected times on two threads: model-test under a minute, bench
 # and lanes5 2 minutes each, flow-place-gp 18 to 25 minutes from a clean build
-# (synthesis 5, floorplan 2, global placement 11 to 16), early 5 minutes, the
-# floorplan checks seconds. That is about 35 minutes cold. Flow stages are kept
-# while their inputs are unchanged, which brings a landing that touches no RTL
-# or flow file near 15.
+# (synthesis 5, floorplan 2, global placement 11 to 16), early 5 minutes,
+# xcheck and xcheck-fails under a minute together, the floorplan checks
+# seconds. That is about 35 minutes cold. Flow stages are kept while their
+# inputs are unchanged, which brings a landing that touches no RTL or flow
+# file near 15.
 CI_STEPS = model-test bench $(if $(filter 1,$(CI_MUTANTS)),mutants) lanes5 \
-           flow-place-gp early floorplan-check floorplan-check-fails
+           xcheck xcheck-fails flow-place-gp early floorplan-check floorplan-check-fails
 
 ci:
 	$(call run-steps,$(CI_STEPS),ci)
@@ -141,7 +151,8 @@ ci:
 # =============================================================================
 
 # Full rebuild from the RTL and the whole sign-off run, which take hours.
-SIGNOFF_STEPS = flow-all signoff-run floorplan-check-final lanes5
+SIGNOFF_STEPS = flow-all signoff-run floorplan-check-final lanes5 xcheck xcheck-fails \
+                scan-shift slvt
 
 signoff:
 	rm -rf $(FLOW_WORK)
@@ -151,7 +162,20 @@ signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/maracayo_ckc
 
 floorplan-check-final:
-	$(MAKE) --no-print-directory floorplan-check PLACED_DB=$(FLOW_RESULTS)/6_final.odb LEGALIZED=1
+	$(MAKE) --no-print-directory floorplan-check PLACED_DB=$(FLOW_RESULTS)/6_final.odb LEGALIZED=1 CHAINS=1
+
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
+
+# Icarus takes about 15 minutes on one thread for the stitched netlist of
+# 13,000 flops, because every shift cycle toggles the whole design.
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work build/scan_shift
+
+SLVT_DB      ?= $(FLOW_RESULTS)/6_final.odb
+
+slvt:
+	$(OPENROAD) -python -exit -no_splash scripts/slvt_share.py --db $(SLVT_DB)
 
 # =============================================================================
 # Layout picture
