@@ -11,8 +11,10 @@ flat in ASAP7 at 1.0625 GHz (941 ps) with six fakeram macros, and is instanced
 
 ![Placed layout, run r02](runs/pictures/r02_placed.png)
 
-The block is **not signed off**. It is placed at the real clock. The clock
-tree, routing, GDS and the whole sign-off run have not been made yet.
+The block is **not signed off**. It is placed at the real clock, its scan
+chains are stitched and its clock tree is built, and the first global route
+has no overflow. Detailed routing, GDS and the whole sign-off run have not
+been made yet.
 
 ## Targets and results
 
@@ -21,7 +23,11 @@ Each figure names the run and the commit that made it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, setup | 941 ps, WNS >= 0 | -0.2 ps after detailed placement, ideal clocks | r02, b48af36 |
-| Hold at SS and FF | >= 0 | not measured (no clock tree) | |
+| Setup after the clock tree | WNS >= 0 | -0.1 ps (+0.1 ps after global-route repair) | r03, 83b68f9 |
+| Hold at SS and FF | >= 0 | FF +8.5 ps, SS +21 ps after the tree; SS -12.5 ps at global route, repair unfinished | r03, 83b68f9 |
+| Global-route overflow | 0 | 0 | r03, 83b68f9 |
+| Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes | r03, 83b68f9 |
+| Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
 | Line interval, 4 lanes | <= 2.0 cycles | 2.000 | testbench workload run, b48af36 |
 | Clean or hinted latency | <= 16 cycles | 14 | testbench workload run, b48af36 |
 | Placed instances | about 48,000 (ceiling 96,000) | 69,696 (65,848 cells, 3,842 taps, 6 macros) | r02, b48af36 |
@@ -38,16 +44,20 @@ Each figure names the run and the commit that made it.
 Closed: the specification and interface (doc/), the review table, the Python
 reference model and its tests, two Murphi models of the trial and return
 rules, the full RTL at LANES 4 and 5, the testbench (ten runs, all passing),
-constraints for modes func and shift, the sign-off configuration, and the
-flow through detailed placement with a scripted floorplan, pin order, macro
-placement, power grid and slice placement.
+constraints for modes func and shift, the sign-off configuration, the flow
+through detailed placement with a scripted floorplan, pin order, macro
+placement, power grid and slice placement, scan stitching by location, and
+the project's own checks: four-state reset check, scan shift simulation, SLVT
+share and floorplan check.
 
 Open, each listed in `signoff/pending`:
 
-- Scan chains are not stitched. Flops are swapped to SDFH scan flops, but
-  their scan inputs are open and `scan_en` is not yet buffered.
-- Clock tree, routing, GDS, parasitics and every layout, timing and deck
-  check of the whole sign-off run.
+- Detailed routing, GDS, parasitics and every layout, timing and deck check
+  of the whole sign-off run. The clock tree of r03 has 171 ps of skew with
+  the SRAM clock pins, whose leaf choice is corrected but not yet rerun, and
+  8,757 hold buffers, mostly on scan-in paths.
+- The floorplan check cannot yet follow a scan chain through buffers, so its
+  chains item stays open.
 - Coverage is judged from RTL freeze, which has not been declared.
 - Three mutants survive that no test can reach (listed in
   doc/specification.rst, section 17): a division step used only to rebuild
@@ -64,10 +74,12 @@ The test command, which CI runs, is
 
 It runs the model tests, the sign-off checks lock, design, bench and mutants,
 the testbench at LANES 5, the flow through global placement, the early
-sign-off run on the placed database, and the floorplan check. It takes about
-40 minutes from an empty build folder. Other targets: `make model` (Murphi
+sign-off run on the placed database, the four-state reset check and the
+floorplan check, each also on a bad input. It takes about 30 minutes from an
+empty build folder, most of it in synthesis and global placement. Other targets: `make model` (Murphi
 models, outside CI), `make synth`, `make floorplan`, `make place`,
-`make picture`, and `make signoff` (the full rebuild and sign-off run).
+`make route`, `make final`, `make picture`, `make xcheck`, `make scan-shift`,
+`make slvt`, and `make signoff` (the full rebuild and sign-off run).
 
 Tools needed, all installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
