@@ -13,23 +13,25 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 
-PLACED_DB   ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+# CI checks the floorplan, which holds the pins, macros, grid, taps and the
+# slice sites; every later stage is checked by make signoff.
+PLACED_DB   ?= $(FLOW_RESULTS)/2_floorplan.odb
 
 # Mutants join CI (CI_MUTANTS=1) once every testbench run passes on the RTL
 # as Yosys reads it, which the mutants check needs.
 CI_MUTANTS  ?= 1
 
-# Scan chains are stitched after detailed placement, so the globally placed
-# database that CI checks has none, and the chains item stays open there under
-# its pending row. CHAINS=0 leaves the item out.
-CHAINS      ?= 1
+# Scan chains are stitched after detailed placement, so the floorplan that CI
+# checks has none and the chains item is skipped there (CHAINS=0). The checks
+# of make signoff follow the chains on the stitched and final databases.
+CHAINS      ?= 0
 
 # Cells float over the macro halos until they are legalized.
 LEGALIZED   ?= 0
 
 .PHONY: model-test model cases bench mutants lanes5 xcheck xcheck-fails early \
-        floorplan-check floorplan-check-fails synth floorplan place route \
-        final ci signoff signoff-run floorplan-check-final scan-shift slvt picture
+        floorplan-check floorplan-check-fails floorplan-check-chains floorplan-check-chains-fails coverage synth floorplan place route \
+        final ci signoff signoff-run floorplan-check-final scan-shift scan-shift-fails slvt slvt-fails slices slices-fails picture
 
 # =============================================================================
 # Model
@@ -58,6 +60,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants
+
+# Line and branch coverage of all testbench runs together (at least 90% each)
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/coverage
 
 lanes5:
 	$(PYTHON) scripts/bench_lanes5.py --config $(CONFIG) --work build/lanes5 --threads $(THREADS)
@@ -94,6 +100,27 @@ early:
 floorplan-check:
 	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
 	  --db $(PLACED_DB) --config flow/config.mk --chains $(CHAINS) --legalized $(LEGALIZED)
+
+# The chain check must reject a stitched database with one chain broken
+# (scripts/break_chain.py moves one scan input to another chain).
+STITCHED_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+floorplan-check-chains:
+	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+	  --db $(STITCHED_DB) --config flow/config.mk --chains 1 --legalized 1
+
+floorplan-check-chains-fails:
+	@mkdir -p build
+	$(OPENROAD) -python -exit -no_splash scripts/break_chain.py $(STITCHED_DB) build/broken_chain.odb
+	@if $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+	    --db build/broken_chain.odb --config flow/config.mk --chains 1 --legalized 1 --pending /dev/null \
+	    > build/broken_chain.log 2>&1; then \
+	  cat build/broken_chain.log; \
+	  echo "floorplan-check-chains-fails: the check passed a broken chain"; exit 1; \
+	fi
+	@grep "chains" build/broken_chain.log
+	@grep -q "FAIL chains: chain 3 reaches neither a flop nor scan_out\[3\] after 9 flops" build/broken_chain.log || \
+	  { echo "floorplan-check-chains-fails: the check failed for another reason"; exit 1; }
 
 # The check must reject a pin on the north edge.
 floorplan-check-fails:
@@ -133,15 +160,13 @@ endef
 # CI
 # =============================================================================
 
-# Expected times on two threads: model-test under a minute, bench
-# and lanes5 2 minutes each, flow-place-gp 18 to 25 minutes from a clean build
-# (synthesis 5, floorplan 2, global placement 11 to 16), early 5 minutes,
-# xcheck and xcheck-fails under a minute together, the floorplan checks
-# seconds. That is about 35 minutes cold. Flow stages are kept while their
-# inputs are unchanged, which brings a landing that touches no RTL or flow
-# file near 15.
-CI_STEPS = model-test bench $(if $(filter 1,$(CI_MUTANTS)),mutants) lanes5 \
-           xcheck xcheck-fails flow-place-gp early floorplan-check floorplan-check-fails
+# Expected times on six threads from an empty build folder: model-test under
+# a minute, bench 1, mutants 4, coverage 2, lanes5 2, xcheck and xcheck-fails
+# under a minute together, flow-floorplan 8 (synthesis 6, floorplan 2), early
+# 3, the floorplan checks seconds: about 20 minutes. Flow stages are kept
+# while their inputs are unchanged.
+CI_STEPS = model-test bench $(if $(filter 1,$(CI_MUTANTS)),mutants) coverage lanes5 \
+           xcheck xcheck-fails flow-floorplan early floorplan-check floorplan-check-fails
 
 ci:
 	$(call run-steps,$(CI_STEPS),ci)
@@ -150,9 +175,17 @@ ci:
 # Sign-off
 # =============================================================================
 
-# Full rebuild from the RTL and the whole sign-off run, which take hours.
-SIGNOFF_STEPS = flow-all signoff-run floorplan-check-final lanes5 xcheck xcheck-fails \
-                scan-shift slvt
+# Full rebuild from the RTL to GDS, the whole sign-off run in both modes and
+# at every corner, and the project's own checks, each with its bad input:
+# floorplan, outline and starting utilization (on the floorplan and on the
+# final database), scan chains on the stitched and the final database, the
+# LANES=5 bench, the four-state reset check, the scan shift simulation on the
+# final netlist, the slice-placement measure and the SLVT share after routing.
+# The latency and throughput figures come from the bench within signoff-run.
+# Hours on ten threads.
+SIGNOFF_STEPS = flow-all signoff-run floorplan-check floorplan-check-fails floorplan-check-final \
+                floorplan-check-chains floorplan-check-chains-fails lanes5 xcheck xcheck-fails \
+                scan-shift scan-shift-fails slices slices-fails slvt slvt-fails
 
 signoff:
 	rm -rf $(FLOW_WORK)
@@ -172,10 +205,54 @@ SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work build/scan_shift
 
+# The check must see a mis-ordered chain: two neighbours of chain 5 swapped
+# in the chain list.
+scan-shift-fails:
+	@mkdir -p build
+	awk '$$1 == "flop" && $$2 == 5 && $$3 == 100 { held = $$4; next } \
+	     $$1 == "flop" && $$2 == 5 && $$3 == 101 { print "flop 5 100", $$4, $$5; \
+	       print "flop 5 101", held, $$5; next } { print }' \
+	  $(SCAN_CHAINS) > build/scan_chains_swapped.txt
+	@if $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains build/scan_chains_swapped.txt \
+	    --work build/scan_shift_fails > build/scan_shift_fails.log 2>&1; then \
+	  tail -5 build/scan_shift_fails.log; \
+	  echo "scan-shift-fails: the simulation passed a mis-ordered chain"; exit 1; \
+	fi
+	@tail -5 build/scan_shift_fails.log
+	@grep -q "^FAIL scan-shift" build/scan_shift_fails.log || \
+	  { echo "scan-shift-fails: the simulation failed for another reason"; exit 1; }
+
 SLVT_DB      ?= $(FLOW_RESULTS)/6_final.odb
 
 slvt:
 	$(OPENROAD) -python -exit -no_splash scripts/slvt_share.py --db $(SLVT_DB)
+
+# The check must fail where the share is above its limit: the same database
+# against a limit of 1%.
+slvt-fails:
+	@if $(OPENROAD) -python -exit -no_splash scripts/slvt_share.py --db $(SLVT_DB) --limit 1 \
+	    > build/slvt_fails.log 2>&1; then \
+	  cat build/slvt_fails.log; echo "slvt-fails: a share above 1% passed"; exit 1; \
+	fi
+	@tail -2 build/slvt_fails.log
+
+# Scripted registers within 1 um of their sites after routing (at least 95%)
+SLICE_DB     ?= $(FLOW_RESULTS)/6_final.odb
+
+slices:
+	$(OPENROAD) -python -exit -no_splash flow/scripts/slice_report.py \
+	  $(SLICE_DB) $(FLOW_RESULTS)/slice_sites.txt --limit 95
+
+# The measure must fail where every site is moved 2 um east.
+slices-fails:
+	@mkdir -p build
+	awk '/^#/ || NF != 5 { print; next } { $$3 = $$3 + 2.0; print }' \
+	  $(FLOW_RESULTS)/slice_sites.txt > build/slice_sites_moved.txt
+	@if $(OPENROAD) -python -exit -no_splash flow/scripts/slice_report.py \
+	    $(SLICE_DB) build/slice_sites_moved.txt --limit 95 > build/slices_fails.log 2>&1; then \
+	  tail -3 build/slices_fails.log; echo "slices-fails: moved sites passed"; exit 1; \
+	fi
+	@grep "SLICES FAIL" build/slices_fails.log
 
 # =============================================================================
 # Layout picture

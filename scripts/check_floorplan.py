@@ -308,6 +308,15 @@ def is_scan_flop(instance):
     return instance.getMaster().getName().startswith("SDF")
 
 
+# No Liberty is read here, so Design.isBuffer() knows no cell. Buffers,
+# hold-delay cells and inverters are told by the kit's cell names.
+PASS_THROUGH = ("BUF", "HB", "INV")
+
+
+def passes_through(master):
+    return master.getName().startswith(PASS_THROUGH)
+
+
 def follow(net, seen):
     """Scan inputs and block outputs reached from a net through buffers and inverters."""
     found = []
@@ -317,12 +326,14 @@ def follow(net, seen):
             continue
         if is_scan_flop(instance) and term.getMTerm().getName() == "SI":
             found.append(instance)
-        elif design.isBuffer(instance.getMaster()) or design.isInverter(instance.getMaster()):
+        elif passes_through(instance.getMaster()):
             seen.add(instance)
             for output in instance.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
                     found += follow(output.getNet(), seen)
-    found += [term.getName() for term in net.getBTerms() if term.getIoType() == "OUTPUT"]
+    # A flop's output may also reach a functional output; only scan outputs end a chain.
+    found += [term.getName() for term in net.getBTerms()
+              if term.getIoType() == "OUTPUT" and term.getName().startswith("scan_out")]
     return found
 
 
@@ -358,10 +369,13 @@ for chain in range(CORE_CHAINS + 1):
         continue
     reached = follow(port.getNet(), set())
     length = 0
+    if not reached:
+        chain_faults.append(f"chain {chain} reaches neither a flop nor scan_out[{chain}] after {length} flops")
     while reached:
         flops = [item for item in reached if not isinstance(item, str)]
         if len(reached) != 1:
-            chain_faults.append(f"chain {chain} branches after {length} flops")
+            chain_faults.append(f"chain {chain} branches after {length} flops: "
+                                f"{[item if isinstance(item, str) else item.getName() for item in reached][:4]}")
             break
         if not flops:
             if reached[0] != f"scan_out[{chain}]":
@@ -378,6 +392,8 @@ for chain in range(CORE_CHAINS + 1):
             chain_faults.append(f"chain {chain} holds {flop.getName()} on {source_clock}")
         outputs = [term.getNet() for term in flop.getITerms() if term.isOutputSignal() and term.getNet() is not None]
         reached = [item for net in outputs for item in follow(net, set())]
+        if not reached:
+            chain_faults.append(f"chain {chain} reaches neither a flop nor scan_out[{chain}] after {length} flops")
     if length:
         stitched = True
     lengths.append(length)

@@ -21,6 +21,8 @@ parser = argparse.ArgumentParser(
 source = parser.add_mutually_exclusive_group(required=True)
 source.add_argument("--db", help="OpenROAD database, read under openroad -python")
 source.add_argument("--netlist", help="flat Verilog netlist of ASAP7 cells")
+parser.add_argument("--limit", type=float, default=LIMIT_PCT,
+                    help=f"largest share in percent (default {LIMIT_PCT:g}, the specification's)")
 args = parser.parse_args()
 
 
@@ -118,4 +120,4 @@ share = 100.0 * flavours["SL"] / total
 print(f"slvt: {total} standard cells: {flavours['L']} LVT, {flavours['SL']} SLVT, {flavours['R']} RVT; "
       f"{physical} taps and fill left out; other masters: "
       + (", ".join(f"{count} {name}" for name, count in sorted(others.items())) or "none"))
-finish(share <= LIMIT_PCT, f"{share:.1f}% SLVT of {total} cells (limit {LIMIT_PCT:g}%)")
+finish(share <= args.limit, f"{share:.1f}% SLVT of {total} cells (limit {args.limit:g}%)")

@@ -51,6 +51,19 @@ name  = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
 # =============================================================================
+# Power
+# =============================================================================
+
+# The SRAM views carry no power, so the specification's estimates are added.
+[power]
+mode     = "func"
+workload = "test=workload"
+
+[power.macro_mw]
+fakeram7_64x256 = 3.0
+fakeram7_64x28  = 0.4
+
+# =============================================================================
 # Crossings
 # =============================================================================
 
