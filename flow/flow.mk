@@ -15,8 +15,11 @@ FLOW_REPORTS   := $(FLOW_WORK)/reports/asap7/maracayo_ckc/base
 FLOW_PYTHON    ?= python3
 FLOW_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 
-# Six threads on every machine, so that placement repeats from run to run.
-FLOW_THREADS   := 6
+# Six threads on every machine up to scan stitching, so that placement repeats
+# from run to run and CI fits a small machine. The stages from the clock tree
+# on run on ten, a count that is pinned as well.
+FLOW_THREADS      := 6
+FLOW_LATE_THREADS := 10
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on make's command
 # line. DFFHQx4 has no scan twin, and synthesis would map every flop to it.
@@ -28,6 +31,12 @@ FLOW_ORFS_ARGS  = DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
                   NUM_CORES=$(FLOW_THREADS) FLOW_SDC=$(FLOW_SDC) \
                   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_ORFS       = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $(FLOW_ORFS_ARGS)
+FLOW_LATE_ARGS  = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_LATE_THREADS),$(FLOW_ORFS_ARGS))
+FLOW_ORFS_LATE  = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $(FLOW_LATE_ARGS)
+
+# Arguments that each stage's hash covers
+$(foreach stage,synth floorplan place-gp place scan,$(eval FLOW_ARGS_$(stage) = $$(FLOW_ORFS_ARGS)))
+$(foreach stage,cts grt route finish,$(eval FLOW_ARGS_$(stage) = $$(FLOW_LATE_ARGS)))
 
 FLOW_SOURCES   := $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -65,7 +74,7 @@ define flow-stage
 	@for input in $(2); do \
 	  test -f $$input || { echo "flow-$(1): input $$input is missing"; exit 1; }; \
 	done; \
-	hash=$$( { echo "$(FLOW_ORFS_ARGS)"; \
+	hash=$$( { echo "$(FLOW_ARGS_$(1))"; \
 	  sed -e '/^# $(4)$$/,$$d' -e 's/[#].*//' -e '/^[[:space:]]*$$/d' \
 	    -e 's/[[:space:]][[:space:]]*/ /g' flow/config.mk; cat $(2); } \
 	  | sha256sum | cut -c1-64 ); \
@@ -86,7 +95,7 @@ endef
 # -----------------------------------------------------------------------------
 
 .PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-scan flow-cts flow-grt flow-route \
-        flow-all flow-timing flow-slices
+        flow-all flow-timing flow-slices flow-skew
 
 flow-synth:
 	$(call flow-stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,Floorplan,\
@@ -126,21 +135,21 @@ flow-scan: flow-place
 
 flow-cts: flow-scan
 	$(call flow-stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,Routing,\
-	  $(FLOW_ORFS) do-cts)
+	  $(FLOW_ORFS_LATE) do-cts)
 
 # Global routing is a stage of its own, so that congestion and timing can be
 # judged before the hour of detailed routing.
 flow-grt: flow-cts
 	$(call flow-stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,Finishing,\
-	  $(FLOW_ORFS) do-5_1_grt)
+	  $(FLOW_ORFS_LATE) do-5_1_grt)
 
 flow-route: flow-grt
 	$(call flow-stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,Finishing,\
-	  $(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 flow-all: flow-route
 	$(call flow-stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,end of file,\
-	  $(FLOW_ORFS) do-finish && $(FLOW_ORFS) do-gds)
+	  $(FLOW_ORFS_LATE) do-finish && $(FLOW_ORFS_LATE) do-gds)
 
 # -----------------------------------------------------------------------------
 # Reports
@@ -153,6 +162,16 @@ flow-timing:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/path_classes.tcl \
 	  RUN_LOG_NAME_STEM=path_classes_$(FLOW_REPORT_DB) \
 	  CLASS_DB=$(FLOW_REPORT_DB).odb CLASS_SDC=$(FLOW_REPORT_SDC).sdc
+
+# Arrival spread over the flops and the SRAM clock pins of a database after
+# the tree (FLOW_REPORT_DB), with placement or global-route parasitics
+FLOW_SKEW_PARASITICS ?= placement
+
+flow-skew:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_skew.tcl \
+	  RUN_LOG_NAME_STEM=clock_skew_$(FLOW_REPORT_DB) \
+	  SKEW_DB=$(FLOW_REPORT_DB).odb SKEW_SDC=$(FLOW_REPORT_DB).sdc \
+	  SKEW_PARASITICS=$(FLOW_SKEW_PARASITICS)
 
 flow-slices:
 	openroad -python -exit -no_splash flow/scripts/slice_report.py \

@@ -54,14 +54,10 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 # Power
 # =============================================================================
 
-# The SRAM views carry no power, so the specification's estimates are added.
+# The SRAM estimates of the specification stand in the limits.
 [power]
 mode     = "func"
 workload = "test=workload"
-
-[power.macro_mw]
-fakeram7_64x256 = 3.0
-fakeram7_64x28  = 0.4
 
 # =============================================================================
 # Crossings
