@@ -126,12 +126,9 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 
 # Large buffers keep the insertion delay of a tree over 13,000 flops short.
-# About 150 clock gates split the clk tree; -balance_levels gives the gated
-# branches as many levels as the free ones, toward the 30 ps skew budget.
-# CTS_ARGS replaces the flow's own flags, so they are repeated here.
+# post_cts.tcl then balances the clock gates' subtrees and the free leaves to
+# within 30 ps, and hangs each SRAM on the tree where its input slacks meet.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
-                                -buf_list {$(CTS_BUF_LIST)}
 
 # Hold is repaired with 10 ps to spare, since sign-off times each corner alone.
 export HOLD_SLACK_MARGIN      = 10

@@ -1,90 +1,7 @@
 # -----------------------------------------------------------------------------
 # post_cts.tcl
-# SRAM clocks joined to the tree, then timing repair
+# Clock group balancing, SRAM clock joins and timing repair
 # -----------------------------------------------------------------------------
-
-namespace eval sram_clocks {
-  variable pins
-  set block [ord::get_db_block]
-
-  # Port that a net is buffered from, or {} when a gate or anything other than
-  # a buffer stands in the way
-  proc source_port { net } {
-    for { set depth 0 } { $depth < 64 } { incr depth } {
-      foreach bterm [$net getBTerms] {
-        if { [$bterm getIoType] eq "INPUT" } {
-          return [$bterm getName]
-        }
-      }
-      set driver {}
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set driver [$iterm getInst]
-        }
-      }
-      if { $driver eq {} || ![string match BUF* [[$driver getMaster] getName]] } {
-        return {}
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-    return {}
-  }
-
-  # Leaf nets of the tree: buffer outputs that reach flop clock pins. Clock
-  # gates also have a CLK pin, but their leaves arrive about 100 ps ahead of
-  # the flops, which cost the first SRAM so hung 130 ps of setup.
-  set leaves {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver {}
-    set has_flop 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if { [$iterm isOutputSignal] } {
-        if { [string match BUF* [$master getName]] } {
-          set driver [$iterm getInst]
-        }
-      } elseif { [$master isSequential] && ![string match ICG* [$master getName]]
-                 && [[$iterm getMTerm] getName] eq "CLK" } {
-        set has_flop 1
-      }
-    }
-    if { $driver ne {} && $has_flop } {
-      lappend leaves [list $net [source_port $net] {*}[$driver getLocation]]
-    }
-  }
-  if { [llength $leaves] == 0 } {
-    utl::error FLW 943 "No leaf nets found in the clock tree"
-  }
-
-  # Each SRAM clock pin joins the nearest leaf of its own clock.
-  foreach entry $pins {
-    lassign $entry name root
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm clk]
-    set box [$iterm getBBox]
-    set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    set best {}
-    foreach leaf $leaves {
-      lassign $leaf net port x y
-      if { $port ne $root } {
-        continue
-      }
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $best eq {} || $distance < [lindex $best 1] } {
-        set best [list $net $distance]
-      }
-    }
-    if { $best eq {} } {
-      utl::error FLW 945 "No ungated leaf of $root for $name/clk"
-    }
-    $iterm connect [lindex $best 0]
-    utl::info FLW 944 "$name/clk joined to [[lindex $best 0] getName]"
-  }
-}
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -93,6 +10,356 @@ read_sdc $::env(FLOW_SDC)
 # Static in both signed-off modes, and free only for the scan muxes' timing
 set_false_path -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+
+namespace eval clock_plan {
+
+variable block [ord::get_db_block]
+variable delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+variable inserted 0
+
+# =============================================================================
+# Tree queries
+# =============================================================================
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc clock_input { inst } {
+  set master [[$inst getMaster] getName]
+  if { [string match ICG* $master] } {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Balancing group of a flop: the clock gate above it, or else its own leaf
+# net, with the input pin where delay for the whole group is inserted. Gates
+# whose subtree spreads over more than 10 ps are split into their leaves.
+variable split [dict create]
+
+proc group_of { flop } {
+  variable split
+  set net [[$flop findITerm CLK] getNet]
+  set leaf_input [clock_input [[driver_of $net] getInst]]
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver [driver_of $net]
+    if { $driver eq {} } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      if { [dict exists $split [clock_input $inst]] } {
+        return $leaf_input
+      }
+      return [clock_input $inst]
+    }
+    set input [clock_input $inst]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $leaf_input
+}
+
+# Late arrival at SS of every flop of clk, gathered by balancing group
+proc measure_groups { } {
+  variable block
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    set cell [get_name [[$pin instance] liberty_cell]]
+    if { [string match ICG* $cell] || [string match fakeram7_* $cell] } {
+      continue
+    }
+    set flop [sta::sta_to_db_inst [$pin instance]]
+    set input [group_of $flop]
+    dict lappend groups $input [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+
+proc report_spread { groups label } {
+  set all {}
+  dict for {input arrivals} $groups {
+    lappend all {*}$arrivals
+  }
+  set all [lsort -real $all]
+  utl::info FLW 951 [format "%s: %d groups, %d flops, SS arrival %.1f to %.1f ps, spread %.1f ps" \
+    $label [dict size $groups] [llength $all] [lindex $all 0] [lindex $all end] \
+    [expr { [lindex $all end] - [lindex $all 0] }]]
+}
+
+# A delay buffer in front of one clock input, placed on its cell
+proc insert_delay { input } {
+  variable block
+  variable delay_master
+  variable inserted
+  set inst [$input getInst]
+  set upstream [$input getNet]
+  set buffer [odb::dbInst_create $block $delay_master "clock_delay_$inserted"]
+  set net [odb::dbNet_create $block "clock_delay_net_$inserted"]
+  $net setSigType CLOCK
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $input disconnect
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  incr inserted
+}
+
+# =============================================================================
+# SRAM clock buffers
+# =============================================================================
+
+# Trunk nets of the clk tree: reached from the port through buffers alone, so
+# that no clock gate's enable reaches an SRAM, and driving no flop, so that an
+# SRAM's wire delays no group. Each comes with its late arrival at SS and its
+# driver's location.
+proc trunk_nets { } {
+  variable block
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [driver_of $net]
+    if { $driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { ![$iterm isOutputSignal] && [$master isSequential] && ![string match ICG* [$master getName]] } {
+        set trunk 0
+        break
+      }
+    }
+    if { !$trunk } {
+      continue
+    }
+    set walk $net
+    set free 0
+    for { set depth 0 } { $depth < 32 } { incr depth } {
+      if { [llength [$walk getBTerms]] > 0 } {
+        set free [expr { [[lindex [$walk getBTerms] 0] getName] eq "clk" }]
+        break
+      }
+      set up [driver_of $walk]
+      if { $up eq {} || ![string match BUF* [[[$up getInst] getMaster] getName]] } {
+        break
+      }
+      set walk [[clock_input [$up getInst]] getNet]
+      if { $walk eq "NULL" } {
+        break
+      }
+    }
+    if { $free } {
+      lassign [[$driver getInst] getLocation] x y
+      lappend nets [list $net $driver $x $y]
+    }
+  }
+  return $nets
+}
+
+# Each SRAM gets a buffer beside its clock pin, fed by a tap buffer on the
+# nearest trunk net, before the groups are balanced. The tap keeps the long
+# wire to the macro off the trunk, so no group is slowed by it.
+set dbu [$block getDbUnitsPerMicron]
+set trunk [trunk_nets]
+if { [llength $trunk] == 0 } {
+  utl::error FLW 943 "No trunk nets in the clk tree"
+}
+set srams [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match fakeram7_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [$inst getName]
+  set iterm [$inst findITerm clk]
+  if { [$iterm getNet] ne "NULL" } {
+    utl::error FLW 945 "$name/clk was not held off the tree"
+  }
+  set box [$iterm getBBox]
+  set pin_x [expr { [$box xMin] - 2 * $dbu }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set ranked {}
+  foreach candidate $trunk {
+    lassign $candidate net driver x y
+    lappend ranked [list [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }] $net $driver $x $y]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  lassign [lindex $ranked 0] distance net driver x y
+  set index [dict size $srams]
+
+  set tap [odb::dbInst_create $block $delay_master "sram_clock_tap_$index"]
+  set tap_net [odb::dbNet_create $block "sram_clock_tap_$index"]
+  $tap_net setSigType CLOCK
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+
+  set buffer [odb::dbInst_create $block $delay_master "sram_clock_buffer_$index"]
+  set leaf [odb::dbNet_create $block "sram_clock_$index"]
+  $leaf setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  dict set srams $name [list $tap [$buffer findITerm A] $ranked]
+}
+estimate_parasitics -placement
+
+# =============================================================================
+# Group balancing
+# =============================================================================
+
+# The tree builder balances the clock gates' subtrees only in aggregate. Each
+# gate's flops agree within a few ps, but the gates' arrivals spread over
+# about 90 ps at SS. Delay buffers in front of the early gates and early free
+# leaves lift every group to within half a buffer of the latest one.
+set groups [measure_groups]
+report_spread $groups "clk before balancing"
+dict for {input arrivals} $groups {
+  set inst [$input getInst]
+  if { [string match ICG* [[$inst getMaster] getName]]
+       && [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] > 10.0 } {
+    dict set split $input 1
+  }
+}
+set groups [measure_groups]
+report_spread $groups "clk with [dict size $split] gates split into leaves"
+
+# Buffer delays vary with the load and the wire, so each round counts with
+# the largest delay that a buffer gave in the round before (25 ps at first).
+# The first round stops short of the target and later ones round to the
+# nearest buffer, so groups end within about half a buffer of the latest.
+set target 0.0
+dict for {input arrivals} $groups {
+  set target [expr { max($target, [tcl::mathfunc::max {*}$arrivals]) }]
+}
+set step 25.0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set counts [dict create]
+  dict for {input arrivals} $groups {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set count [expr { int(floor(($target - $latest) / $step + ($round == 1 ? 0.3 : 0.5))) }]
+    if { $count > 0 } {
+      dict set counts $input [list $count $latest]
+      for { set index 0 } { $index < $count } { incr index } {
+        insert_delay $input
+      }
+    }
+  }
+  if { [dict size $counts] == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  set groups [measure_groups]
+  set delays {}
+  dict for {input entry} $counts {
+    lassign $entry count latest
+    lappend delays [expr { ([tcl::mathfunc::max {*}[dict get $groups $input]] - $latest) / $count }]
+  }
+  set delays [lsort -real $delays]
+  set step [lindex $delays [expr { int(0.9 * ([llength $delays] - 1)) }]]
+  report_spread $groups [format "clk after round %d (%d groups delayed, up to %.1f ps a buffer)" \
+    $round [dict size $counts] $step]
+}
+utl::info FLW 952 "Clock delay buffers inserted: $inserted"
+
+# =============================================================================
+# SRAM clock arrival
+# =============================================================================
+
+proc worst_slacks { name } {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if { [get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk" } {
+      continue
+    }
+    set setup [expr { min($setup, [get_property $pin slack_max]) }]
+    set hold [expr { min($hold, [get_property $pin slack_min]) }]
+  }
+  set output 1e9
+  foreach path [find_timing_paths -from [get_pins $name/clk] -path_delay max -group_path_count 1] {
+    set output [get_property $path slack]
+  }
+  return [list $setup $hold $output]
+}
+
+# Each SRAM's tap then moves to the trunk net, at most 30 um further than the
+# nearest, that comes closest below the arrival that splits the macro's input
+# setup and hold slack (with the 10 ps hold margin) evenly, as far as its
+# output paths allow, and delay buffers make up the rest. The macros need
+# 50 ps of hold, and hold buffers on their inputs cost the setup that those
+# inputs lack.
+dict for {name entry} $srams {
+  lassign $entry tap input ranked
+  set reach [expr { [lindex $ranked 0 0] + 30.0 }]
+  set first [get_property [get_pins $name/clk] arrival_max_rise]
+  set feed [get_property [sta_pin [driver_of [[$tap findITerm A] getNet]]] arrival_max_rise]
+  set offset [expr { $first - $feed }]
+  lassign [worst_slacks $name] setup hold output
+  set shift [expr { ($setup - $hold + 10.0) / 2.0 }]
+  set shift [expr { max($shift, -$output) }]
+  set target [expr { $first - $shift }]
+  set best {}
+  set earliest {}
+  foreach candidate $ranked {
+    lassign $candidate distance net driver x y
+    if { $distance > $reach } {
+      break
+    }
+    set arrival [expr { [get_property [sta_pin $driver] arrival_max_rise] + $offset }]
+    if { $earliest eq {} || $arrival < [lindex $earliest 0] } {
+      set earliest [list $arrival $net $x $y]
+    }
+    if { $arrival <= $target + 12.0 && ($best eq {} || $arrival > [lindex $best 0]) } {
+      set best [list $arrival $net $x $y]
+    }
+  }
+  if { $best eq {} } {
+    set best $earliest
+  }
+  lassign $best arrival net x y
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $net
+  $tap setLocation $x $y
+  set count [expr { max(0, int(floor(($target - $arrival) / $step + 0.5))) }]
+  for { set index 0 } { $index < $count } { incr index } {
+    insert_delay $input
+  }
+  utl::info FLW 944 [format "%s/clk: input setup %.1f, hold %.1f, output %.1f ps at %.1f ps, target %.1f ps, tap on %s with %d delay buffers" \
+    $name $setup $hold $output $first $target [$net getName] $count]
+}
+estimate_parasitics -placement
+dict for {name entry} $srams {
+  lassign [worst_slacks $name] setup hold output
+  utl::info FLW 946 [format "%s/clk at %.1f ps: input setup %.1f, hold %.1f, output setup %.1f ps" \
+    $name [get_property [get_pins $name/clk] arrival_max_rise] $setup $hold $output]
+}
+report_spread [measure_groups] "clk with the SRAMs placed"
+
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
 
 repair_timing_helper
 detailed_placement
