@@ -834,12 +834,29 @@ centre. After routing, at least 95% of the scripted registers must lie within
 -------------
 
 ``clk`` and ``ring_clk`` enter on the west edge. ``clk`` is distributed by a
-tree built for a skew of at most 30 ps at SS, and ``ring_clk`` by a small tree
-of its own. The clock gates (``ICGx1_ASAP7_75t_L`` behind ``ckc_clock_gate``)
-are placed near the flops they feed. They include the ten slice gates of the
-trial register and the slice gates of the output stage. Port budgets count
-from the mean clock arrival at the port registers, which lie within the skew
-target like all other registers.
+tree of BUFx12, BUFx8 and BUFx4 cells, with a skew target of 30 ps at SS over
+its flops, and ``ring_clk`` by a small tree of its own. The clock gates
+(``ICGx1_ASAP7_75t_L`` behind ``ckc_clock_gate``) are placed near the flops
+they feed. They include the ten slice gates of the trial register and the
+slice gates of the output stage. Port budgets count from the mean clock
+arrival at the port registers, which lie within the skew target like all
+other registers.
+
+The tree builder balances the gates' subtrees only as a whole, so after it
+the gated groups arrive up to 90 ps apart at SS while each group agrees within
+a few ps. Each gate's subtree, and each free leaf, is therefore lifted by
+delay buffers (about 25 ps each at SS) in front of its gate or leaf buffer
+toward the latest group. A gate whose subtree spreads by more than 10 ps is
+lifted leaf by leaf.
+
+The SRAM clock pins are kept off the tree while it is built, since the tree
+builder gives macros a separate tree that clocked them well ahead of their
+flops. Each SRAM then gets a buffer beside its clock pin, fed by a tap buffer
+on a trunk net of ``clk``, which drives no flop and has no clock gate between
+it and the port. The tap keeps the wire to the macro off the trunk, so that no
+flop group is slowed by it. The trunk net is chosen, within 30 um of the
+nearest, so that the macro's input setup and hold slacks (the inputs need
+50 ps of hold) are split evenly, as far as its output paths allow.
 
 
 14 Power grid

@@ -72,14 +72,18 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model tests, the sign-off checks lock, design, bench and mutants,
-the testbench at LANES 5, the flow through global placement, the early
-sign-off run on the placed database, the four-state reset check and the
-floorplan check, each also on a bad input. It takes about 30 minutes from an
-empty build folder, most of it in synthesis and global placement. Other targets: `make model` (Murphi
-models, outside CI), `make synth`, `make floorplan`, `make place`,
-`make route`, `make final`, `make picture`, `make xcheck`, `make scan-shift`,
-`make slvt`, and `make signoff` (the full rebuild and sign-off run).
+It runs the model tests, the sign-off checks lock, design, bench, coverage
+and mutants, the testbench at LANES 5, the four-state reset check, the flow
+through the floorplan, the early sign-off run on the floorplan database and
+the floorplan check, each check of the project's own also on a bad input. It
+takes about 20 minutes from an empty build folder, most of it in synthesis
+and the mutants. Other targets: `make model` (Murphi models, outside CI),
+`make synth`, `make floorplan`, `make place`, `make route`, `make final`,
+`make picture`, `make xcheck`, `make scan-shift`, `make slvt`, `make slices`,
+`make flow-skew`, and `make signoff`, which rebuilds the block from an empty
+build folder to GDS on ten threads, runs the whole sign-off and every check of
+the project's own (listed in the Makefile above `SIGNOFF_STEPS`). The block
+is flat, so no flat-timing script across a hierarchy applies.
 
 Tools needed, all installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
