@@ -141,6 +141,9 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Macro pins leave west on M4 before any guide climbs.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_grt.tcl
+
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------

@@ -56,7 +56,7 @@ FLOW_GP_INPUTS      = $(FLOW_STAMPS)/floorplan
 FLOW_PLACE_INPUTS   = $(FLOW_STAMPS)/place-gp flow/scripts/release_blockages.tcl
 FLOW_SCAN_INPUTS    = $(FLOW_STAMPS)/place flow/scripts/scan_stitch.tcl
 FLOW_CTS_INPUTS     = $(FLOW_STAMPS)/scan flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
-FLOW_GRT_INPUTS     = $(FLOW_STAMPS)/cts
+FLOW_GRT_INPUTS     = $(FLOW_STAMPS)/cts flow/scripts/pre_grt.tcl
 FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/grt
 FLOW_FINISH_INPUTS  = $(FLOW_STAMPS)/route
 

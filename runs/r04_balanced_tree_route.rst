@@ -78,3 +78,63 @@ from 35.6 to 40.4 ps. The 30 ps target is missed by 10.5 ps at SS. A trial
 with the first round's rule in every round stopped at 35.6 ps, and the
 remaining spread comes from the buffer step (about 25 ps at SS), which no
 whole number of buffers can split.
+
+3 Global route
+==============
+
+Global routing found no overflow after 11 of the 30 extra iterations (r03
+needed all 30), in 8 minutes against 22. Its last congested cells lay at
+x = 176 to 188 um, in front of trial queue 0 and west of trial queue 2, where
+the lane stages meet the queue's read data. The layout picture below was
+read before detailed routing.
+
+.. image:: pictures/r04_grt.png
+   :width: 640
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              681895        272077           39.90%             0 /  0 /  0
+   M3              973394        433876           44.57%             0 /  0 /  0
+   M4              744416        326130           43.81%             0 /  0 /  0
+   M5              810037        234681           28.97%             0 /  0 /  0
+   M6              618161        217116           35.12%             0 /  0 /  0
+   M7              620644         52054            8.39%             0 /  0 /  0
+   Total          4448547       1535934           34.53%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1033724 um
+
+With global-route parasitics, setup was -81.6 ps on the output stage's head
+registers before repair and +0.10 ps after (154 cells resized, 4 buffers).
+Hold repair left one scan-in endpoint at -0.035 ps
+(``u_input.gen_entry[4].gen_slice[7].slice[6]``, RSZ-0064). The stage took
+2,444 s on ten threads, 632 s of it in pin access.
+
+4 Detailed route
+================
+
+Detailed routing stopped in its first pass, 17 minutes in (10 of them in pin
+access), on five route boxes at SRAM pin edges, four at trial queue 0 and
+one at the 64x28.
+
+.. code-block:: text
+
+   Failed to find a path between pin u_trial_queue.gen_macro\[0\].u_sram.u_macro/rd_out[60] and source aps:
+   ( 615 470 5 ) (Idx) / ( 187530 88784 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net u_trial_queue.gen_macro\[0\].u_sram.rdata\[60\]
+   in worker of routeBox ( 183540 87780 ) ( 187530 91770 ).
+   Error: detail_route.tcl, 54 DRT-0255
+
+The macro's west edge has a signal pin on every M4 track (``rd_out[59]`` to
+``[61]`` at y = 88.740, 88.788 and 88.836 um, each 36 x 24 nm at
+x = 186.084 um). The router's target for the failing net lay on M6 at
+x = 187.53 um, over the macro, where the global-route guide climbed out of the
+pin's gcell. Climbing there needs an M5 track at the pin edge, which the whole
+column of pins shares, beside the macro grid's M5 straps at x = 187.37 and
+187.57 um. The channel itself was not full (13% cell area, 4% within 4 um of
+the pins, no cell overlapping a macro). GRT's own capacity model counts the
+M5 and M6 tracks over the macro, so it saw no congestion there.
+
+The fix gives M5 and M6 no global-route capacity over a 3 um strip along
+each macro's pin edge (``pre_grt.tcl``), so that guides leave the pins west
+on M4 and turn in the channel. A second global and detailed route with it
+was started from the same clock-tree database.

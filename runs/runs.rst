@@ -21,6 +21,7 @@ Run    Commit     Stage reached       WNS (ps)  TNS (ns)  Hold    Overflow  DRC 
 r01    58887e8    synthesis           n/a       n/a       n/a     n/a       n/a    62,687      9,161
 r02    b48af36    detailed placement  -0.2      -0.0002   n/a     0 [1]_    n/a    65,848      n/a
 r03    83b68f9    global route [2]_   +0.1      n/a       -12.5   0         n/a    86,605 [3]_ 20,224
+r04    a125abf    detailed route [4]_ +0.1      0.0       -0.035  0         n/a    87,313 [3]_ n/a
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -30,6 +31,8 @@ r03    83b68f9    global route [2]_   +0.1      n/a       -12.5   0         n/a 
    its SRAM leaf choice (see the record).
 .. [3] Instances after the clock tree, taps and hold buffers included; area
    after the clock tree.
+.. [4] Setup and hold after the global-route repair. Detailed routing stopped
+   in its first pass with DRT-0255 at SRAM pin edges (see the record).
 
 2 Records
 =========
@@ -37,3 +40,5 @@ r03    83b68f9    global route [2]_   +0.1      n/a       -12.5   0         n/a 
 * ``r01_synthesis_size.rst``: the first full synthesis and the choice of LANES.
 * ``r02_first_placement.rst``: the first floorplan and placement at 941 ps.
 * ``r03_scan_cts_grt.rst``: scan chains, the clock tree and the first global route.
+* ``r04_balanced_tree_route.rst``: the balanced clock tree, SRAM clock taps and the
+  first detailed route.

@@ -9,12 +9,13 @@ hypothesis per pass, and returned corrected or poisoned. The block is hardened
 flat in ASAP7 at 1.0625 GHz (941 ps) with six fakeram macros, and is instanced
 24 times in the memory controller.
 
-![Placed layout, run r02](runs/pictures/r02_placed.png)
+![Globally routed layout, run r04](runs/pictures/r04_grt.png)
 
 The block is **not signed off**. It is placed at the real clock, its scan
-chains are stitched and its clock tree is built, and the first global route
-has no overflow. Detailed routing, GDS and the whole sign-off run have not
-been made yet.
+chains are stitched, its clock tree is balanced and global routing has no
+overflow with setup and hold met to within 0.04 ps. The first detailed route
+stopped at the SRAM pin edges (DRT-0255), so there is no GDS and no whole
+sign-off run yet.
 
 ## Targets and results
 
@@ -22,49 +23,67 @@ Each figure names the run and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, WNS >= 0 | -0.2 ps after detailed placement, ideal clocks | r02, b48af36 |
-| Setup after the clock tree | WNS >= 0 | -0.1 ps (+0.1 ps after global-route repair) | r03, 83b68f9 |
-| Hold at SS and FF | >= 0 | FF +8.5 ps, SS +21 ps after the tree; SS -12.5 ps at global route, repair unfinished | r03, 83b68f9 |
-| Global-route overflow | 0 | 0 | r03, 83b68f9 |
-| Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes | r03, 83b68f9 |
+| Core clock at SS, setup | 941 ps, WNS >= 0 | +0.5 ps after the tree, +0.1 ps after global-route repair | r04, a125abf |
+| Hold at SS and FF | >= 0 | met with 10 ps margin after the tree; -0.035 ps on one scan-in endpoint after global route | r04, a125abf |
+| Clock skew over the clk flops | 30 ps at SS | 40.5 ps at SS, 24.1 ps at FF (91.3 ps at SS before balancing) | r04, a125abf |
+| Global-route overflow | 0 | 0 (34.5% usage) | r04, a125abf |
+| Detailed routing | no violation | stopped in the first pass, DRT-0255 at SRAM pin edges | r04, a125abf |
+| Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes on the placement netlist | r03, 83b68f9 |
 | Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
-| Line interval, 4 lanes | <= 2.0 cycles | 2.000 | testbench workload run, b48af36 |
-| Clean or hinted latency | <= 16 cycles | 14 | testbench workload run, b48af36 |
-| Placed instances | about 48,000 (ceiling 96,000) | 69,696 (65,848 cells, 3,842 taps, 6 macros) | r02, b48af36 |
+| Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, 2c9eb0b |
+| Clean or hinted latency | <= 16 cycles | 14 | sign-off bench, 2c9eb0b |
+| Coverage, lines and branches | >= 90% each | 100% and 99.2% | sign-off coverage, 2c9eb0b |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, 2c9eb0b |
+| Placed instances | about 48,000 (ceiling 96,000) | 87,313 after the tree (69,696 placed before it) | r04, a125abf |
 | Synthesized cells, LANES 4 / 5 | nearest 48,000 | 62,681 / 66,491, so LANES = 4 | r01, 58887e8 |
 | Starting utilization | 52% | 51.8% | r02, b48af36 |
 | Outline | 2:1, long edge south | 265.68 x 133.92 um die | r02, b48af36 |
-| SLVT share | <= 32% | 9.5% placed, 14.2% synthesized | r02, r01 |
-| Slice placement after routing | >= 95% within 1 um | 100% at placement, not yet routed | r02, b48af36 |
+| SLVT share | <= 32% | 8.1% after the tree | r04, a125abf |
+| Slice placement after routing | >= 95% within 1 um | 100% after the tree, not yet routed | r04, a125abf |
 | Static IR drop | <= 3% per rail | not measured | |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants check, b48af36 |
 
 ## Status
 
 Closed: the specification and interface (doc/), the review table, the Python
 reference model and its tests, two Murphi models of the trial and return
-rules, the full RTL at LANES 4 and 5, the testbench (ten runs, all passing),
-constraints for modes func and shift, the sign-off configuration, the flow
-through detailed placement with a scripted floorplan, pin order, macro
-placement, power grid and slice placement, scan stitching by location, and
-the project's own checks: four-state reset check, scan shift simulation, SLVT
-share and floorplan check.
+rules, the full RTL at LANES 4 and 5 (frozen, see below), the testbench (ten
+runs, all passing, coverage above its bars), constraints for modes func and
+shift, the sign-off configuration, the flow through global routing with a
+scripted floorplan, pin order, macro placement, power grid, slice placement,
+scan stitching by location and a clock tree balanced by script, and the
+project's own checks (floorplan and chains, four-state reset check, scan
+shift simulation, SLVT share, slice measure), each seen to fail on a bad
+input.
 
 Open, each listed in `signoff/pending`:
 
 - Detailed routing, GDS, parasitics and every layout, timing and deck check
-  of the whole sign-off run. The clock tree of r03 has 171 ps of skew with
-  the SRAM clock pins, whose leaf choice is corrected but not yet rerun, and
-  8,757 hold buffers, mostly on scan-in paths.
-- The floorplan check cannot yet follow a scan chain through buffers, so its
-  chains item stays open.
-- Coverage is judged from RTL freeze, which has not been declared.
+  of the whole sign-off run. The first detailed route stopped on guides that
+  climbed over the SRAMs at their pin edges. `flow/scripts/pre_grt.tcl` now
+  removes that capacity, and its run has not finished (runs/r04).
+- The clk flops spread over 40.5 ps at SS after balancing, against the 30 ps
+  target, because delay buffers come in steps of about 25 ps.
+- One scan-in endpoint is 0.035 ps short of hold after the global-route
+  repair.
 - Three mutants survive that no test can reach (listed in
   doc/specification.rst, section 17): a division step used only to rebuild
   the check symbol, which feeds no output, the `configured` term of the flag,
   which is implied by `enable`, and a snapshot arming bit that only a reset
   shorter than the 40 ns minimum could expose.
-- The design is above the planned size (62,681 cells against about 48,000).
+- The design is above the planned size: 62,681 synthesized cells against
+  about 48,000, and 87,313 instances after the tree, 12,504 of them hold
+  buffers that the scan-in paths need.
+
+## RTL freeze
+
+The RTL (rtl/), the testbench (tb/) and design.json are frozen as of commit
+2c9eb0b. Coverage over the ten testbench runs is 100% of lines and 99.2% of
+branches (sign-off coverage check). The two branches not reached are the
+`test_mode` arm of the reset synchronizer's bypass, which no functional run
+sets, and the saturation of the byte count in `ckc_ring`, which only a
+ring frame of five bytes or more reaches. No run of the flow since has called for an RTL change. From here
+on, an RTL change needs a reason from a report, a review or a failing test,
+and the reason is recorded with the change.
 
 ## Using the repository
 
