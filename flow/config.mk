@@ -144,6 +144,10 @@ export MAX_ROUTING_LAYER = M7
 # Macro pins leave west on M4 before any guide climbs.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_grt.tcl
 
+# With the pin-edge strips, overflow fell from 570 gcells to 1 over the
+# stock 30 extra iterations, still falling.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------

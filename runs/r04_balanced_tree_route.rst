@@ -134,7 +134,51 @@ column of pins shares, beside the macro grid's M5 straps at x = 187.37 and
 the pins, no cell overlapping a macro). GRT's own capacity model counts the
 M5 and M6 tracks over the macro, so it saw no congestion there.
 
-The fix gives M5 and M6 no global-route capacity over a 3 um strip along
-each macro's pin edge (``pre_grt.tcl``), so that guides leave the pins west
-on M4 and turn in the channel. A second global and detailed route with it
-was started from the same clock-tree database.
+5 Second and third global route
+===============================
+
+The second global route gave M5 and M6 no capacity over a 3 um strip along
+each macro's pin edge (``pre_grt.tcl``), so that guides would leave the pins
+west on M4 and turn in the channel. It was stopped after 24 of the 30 extra
+iterations with 393 congested gcells left, nearly all in the strip.
+
+.. code-block:: text
+
+   gcells   capacity   x (um)       (congestion report after 20 extra iterations)
+   81       0          186.3        overflow 2 to 4 in each gcell row
+   81       0          186.9
+   81       0          187.5
+   80       0          188.1
+
+Each 0.57 um gcell row of the pin column holds twelve pins, one on each M4
+track, while the platform's 25% derate leaves nine M4 tracks, so three pins
+of each row had no exit left. The third global route keeps the strip and
+gives M4 its full capacity (``set_global_routing_layer_adjustment M4 0.0``
+in the same hook). M4 was 44% used after the first route, so the lost margin
+elsewhere is small.
+
+The third route brought the overflow from 570 gcells after 5 extra
+iterations to 337, 283, 93 and 58 after 25, and ended the 30 with a single
+overflowing gcell on M6, so the stage stopped.
+
+.. code-block:: text
+
+   M4              998348        427231           42.79%             0 /  0 /  0
+   M6              607447        151457           24.93%             1 /  0 /  1
+   Total          4685843       1585920           33.84%             1 /  0 /  1
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow was still falling, so the fourth route allows 60 extra
+iterations (``GLOBAL_ROUTE_ARGS``) with the same strips. It was started from
+the same clock-tree database and had not reached detailed routing when this
+record was written.
+
+6 Not checked
+=============
+
+No detailed route has finished, so there is no GDS, no extracted timing and
+no run of the layout, timing, deck, power or IR checks. The scan shift
+simulation, the slice measure and the SLVT share have not been run on a
+final database. The flop spread of 40.5 ps misses the 30 ps target, and the
+next attempt is to keep the first round's rounding rule in every round, which
+gave 35.6 ps in a trial on the same tree.

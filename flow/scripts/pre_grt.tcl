@@ -4,11 +4,10 @@
 # -----------------------------------------------------------------------------
 
 # Each 64x256 has a signal pin on every M4 track of its west edge. The first
-# detailed route failed (DRT-0255) on pins whose guides climbed to M6 over the
-# macro right at that edge, where one M5 track serves the whole column of
-# pins. M5 and M6 get no global-route capacity over a strip along each
-# macro's pin edge, so that every guide leaves the pins west on M4 and turns
-# in the channel.
+# detailed route failed (DRT-0255) on pins whose guides climbed to M6 right
+# at that edge, where the pins' M5 stubs and M6 tracks cannot all fit. M5 and
+# M6 get no capacity over a strip along each macro's pin edge, so that every
+# guide leaves the pins west on M4 and turns in the channel.
 set strip 3.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,3 +24,8 @@ foreach inst [$block getInsts] {
       -layer $layer -adjustment 1.0
   }
 }
+
+# With a pin on every track, the pins' own M4 exits fill each gcell row of
+# the pin column, so M4 keeps its full capacity. With the platform's 25%
+# derate, three of every twelve pins overflowed.
+set_global_routing_layer_adjustment M4 0.0

@@ -60,7 +60,9 @@ Open, each listed in `signoff/pending`:
 - Detailed routing, GDS, parasitics and every layout, timing and deck check
   of the whole sign-off run. The first detailed route stopped on guides that
   climbed over the SRAMs at their pin edges. `flow/scripts/pre_grt.tcl` now
-  removes that capacity, and its run has not finished (runs/r04).
+  removes that capacity and gives M4 its full capacity at the pins. With it
+  global routing ended at one overflowing gcell after 30 extra iterations,
+  and the run with 60 has not finished (runs/r04).
 - The clk flops spread over 40.5 ps at SS after balancing, against the 30 ps
   target, because delay buffers come in steps of about 25 ps.
 - One scan-in endpoint is 0.035 ps short of hold after the global-route
