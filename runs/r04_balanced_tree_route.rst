@@ -169,9 +169,22 @@ overflowing gcell on M6, so the stage stopped.
    [ERROR GRT-0116] Global routing finished with congestion.
 
 The overflow was still falling, so the fourth route allows 60 extra
-iterations (``GLOBAL_ROUTE_ARGS``) with the same strips. It was started from
-the same clock-tree database and had not reached detailed routing when this
-record was written.
+iterations (``GLOBAL_ROUTE_ARGS``) with the same strips. It followed the
+same course and reached no overflow after about 35, in 1,826 s.
+
+.. code-block:: text
+
+   M4              998348        417071           41.78%             0 /  0 /  0
+   M6              607447        154217           25.39%             0 /  0 /  0
+   Total          4685843       1577872           33.67%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1064871 um
+
+The wire is 3% longer than in the first route (1,033,724 um), as the SRAM
+nets now turn in the channels. Setup was -168.7 ps before repair (the output
+stage's head registers) and -12.0 ps after, on one endpoint
+(``u_return_buffer.gen_stage_slice[7].head[33]``, RSZ-0062). Hold repair took
+2,314 s and ended at +3.0 ps, inside the 10 ps margin, on trial queue 1's
+``wd_in``. Detailed routing then started.
 
 6 Not checked
 =============

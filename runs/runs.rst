@@ -22,6 +22,7 @@ r01    58887e8    synthesis           n/a       n/a       n/a     n/a       n/a 
 r02    b48af36    detailed placement  -0.2      -0.0002   n/a     0 [1]_    n/a    65,848      n/a
 r03    83b68f9    global route [2]_   +0.1      n/a       -12.5   0         n/a    86,605 [3]_ 20,224
 r04    a125abf    detailed route [4]_ +0.1      0.0       -0.035  0         n/a    87,313 [3]_ n/a
+r04b   588f11d    global route [5]_   -12.0     -0.012    +3.0    0         n/a    n/a         n/a
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -33,6 +34,9 @@ r04    a125abf    detailed route [4]_ +0.1      0.0       -0.035  0         n/a 
    after the clock tree.
 .. [4] Setup and hold after the global-route repair. Detailed routing stopped
    in its first pass with DRT-0255 at SRAM pin edges (see the record).
+.. [5] The same clock-tree database, global-routed with the pin-edge strips
+   of pre_grt.tcl and 60 congestion iterations; figures after its repair.
+   Its detailed route had not finished when the record was written.
 
 2 Records
 =========

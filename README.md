@@ -28,6 +28,7 @@ Each figure names the run and the commit that made it.
 | Clock skew over the clk flops | 30 ps at SS | 40.5 ps at SS, 24.1 ps at FF (91.3 ps at SS before balancing) | r04, a125abf |
 | Global-route overflow | 0 | 0 (34.5% usage) | r04, a125abf |
 | Detailed routing | no violation | stopped in the first pass, DRT-0255 at SRAM pin edges | r04, a125abf |
+| Global route with pin-edge strips | 0 overflow, WNS >= 0 | 0 overflow, setup -12.0 ps on one endpoint, hold +3.0 ps; detailed route not finished | r04b, 588f11d |
 | Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes on the placement netlist | r03, 83b68f9 |
 | Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
 | Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, 2c9eb0b |
@@ -62,7 +63,8 @@ Open, each listed in `signoff/pending`:
   climbed over the SRAMs at their pin edges. `flow/scripts/pre_grt.tcl` now
   removes that capacity and gives M4 its full capacity at the pins. With it
   global routing ended at one overflowing gcell after 30 extra iterations,
-  and the run with 60 has not finished (runs/r04).
+  and with 60 it reached none (setup -12.0 ps on one endpoint after repair).
+  Its detailed route had not finished at this commit (runs/r04).
 - The clk flops spread over 40.5 ps at SS after balancing, against the 30 ps
   target, because delay buffers come in steps of about 25 ps.
 - One scan-in endpoint is 0.035 ps short of hold after the global-route
