@@ -144,8 +144,9 @@ export MAX_ROUTING_LAYER = M7
 # Macro pins leave west on M4 before any guide climbs.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_grt.tcl
 
-# With the pin-edge strips, overflow fell from 570 gcells to 1 over the
-# stock 30 extra iterations, still falling.
+# With strips over the whole pin edge, overflow fell from 570 gcells to 1
+# over the stock 30 extra iterations and reached none after about 35. With
+# strips over the pin bands alone it reached none after about 20 (r05).
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 
 # -----------------------------------------------------------------------------
