@@ -126,8 +126,9 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 
 # Large buffers keep the insertion delay of a tree over 13,000 flops short.
-# post_cts.tcl then balances the clock gates' subtrees and the free leaves to
-# within 30 ps, and hangs each SRAM on the tree where its input slacks meet.
+# post_cts.tcl then balances the clock gates' subtrees and the free leaves
+# into a 22 ps window, and hangs each SRAM on the tree where its input slacks
+# meet.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Hold is repaired with 10 ps to spare, since sign-off times each corner alone.

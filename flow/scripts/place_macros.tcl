@@ -62,6 +62,38 @@ proc snap { value origin grid } {
   return [expr { $origin + floor(($value - $origin) / $grid + 1e-6) * $grid }]
 }
 
+# Lowest offset of a macro's M4 signal pin centres from its origin, in dbu
+proc pin_offset { master } {
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [[$box getTechLayer] getName] eq "M4" } {
+          return [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+    }
+  }
+  utl::error FLW 915 "[$master getName] has no signal pin on M4"
+}
+
+# The SRAMs' west-edge pins sit on every M4 track of their own 48 nm grid.
+# A macro is lowered from its row to the first place where that grid meets
+# the block's M4 tracks: off by 12 or 24 nm, every M4 wire that reaches one
+# pin also touches or crowds its neighbours, and the first detailed routes
+# failed to reach some of them (DRT-0255).
+proc on_track { master y } {
+  variable block
+  variable dbu
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set centre [expr { round($y * $dbu) + [pin_offset $master] }]
+  set miss [expr { ($centre - $origin) % $step }]
+  return [expr { $y - $miss / double($dbu) }]
+}
+
 proc place_macro { name x y } {
   variable block
   variable dbu
@@ -71,7 +103,7 @@ proc place_macro { name x y } {
   variable row_height
   set inst [$block findInst $name]
   set x [snap $x $core_x0 $site_width]
-  set y [snap $y $core_y0 $row_height]
+  set y [on_track [$inst getMaster] [snap $y $core_y0 $row_height]]
   $inst setOrient R0
   $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
   $inst setPlacementStatus FIRM

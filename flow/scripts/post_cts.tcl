@@ -117,6 +117,7 @@ proc insert_delay { input } {
   [$buffer findITerm Y] connect $net
   $input connect $net
   incr inserted
+  return $buffer
 }
 
 # =============================================================================
@@ -230,7 +231,8 @@ estimate_parasitics -placement
 # The tree builder balances the clock gates' subtrees only in aggregate. Each
 # gate's flops agree within a few ps, but the gates' arrivals spread over
 # about 90 ps at SS. Delay buffers in front of the early gates and early free
-# leaves lift every group to within half a buffer of the latest one.
+# leaves lift every group into a window 22 ps deep below the latest one:
+# whole buffers first, then faster masters or one buffer more or less.
 set groups [measure_groups]
 report_spread $groups "clk before balancing"
 dict for {input arrivals} $groups {
@@ -243,24 +245,24 @@ dict for {input arrivals} $groups {
 set groups [measure_groups]
 report_spread $groups "clk with [dict size $split] gates split into leaves"
 
-# Buffer delays vary with the load and the wire, so each round counts with
-# the largest delay that a buffer gave in the round before (25 ps at first).
-# The first round stops short of the target and later ones round to the
-# nearest buffer, so groups end within about half a buffer of the latest.
+# Coarse rounds: every group short of the latest one by more than 3 ps gets
+# whole delay buffers (BUFx4, about 25 ps each at SS) until it reaches the
+# target or passes it by less than one buffer.
 set target 0.0
 dict for {input arrivals} $groups {
   set target [expr { max($target, [tcl::mathfunc::max {*}$arrivals]) }]
 }
 set step 25.0
-for { set round 1 } { $round <= 4 } { incr round } {
+set chains [dict create]
+for { set round 1 } { $round <= 3 } { incr round } {
   set counts [dict create]
   dict for {input arrivals} $groups {
     set latest [tcl::mathfunc::max {*}$arrivals]
-    set count [expr { int(floor(($target - $latest) / $step + ($round == 1 ? 0.3 : 0.5))) }]
+    set count [expr { int(ceil(($target - 3.0 - $latest) / $step)) }]
     if { $count > 0 } {
       dict set counts $input [list $count $latest]
       for { set index 0 } { $index < $count } { incr index } {
-        insert_delay $input
+        dict lappend chains $input [insert_delay $input]
       }
     }
   }
@@ -275,9 +277,132 @@ for { set round 1 } { $round <= 4 } { incr round } {
     lappend delays [expr { ([tcl::mathfunc::max {*}[dict get $groups $input]] - $latest) / $count }]
   }
   set delays [lsort -real $delays]
-  set step [lindex $delays [expr { int(0.9 * ([llength $delays] - 1)) }]]
-  report_spread $groups [format "clk after round %d (%d groups delayed, up to %.1f ps a buffer)" \
+  set step [lindex $delays [expr { int(0.5 * ([llength $delays] - 1)) }]]
+  report_spread $groups [format "clk after coarse round %d (%d groups delayed, %.1f ps a buffer)" \
     $round [dict size $counts] $step]
+}
+
+# Fine rounds: every group's flops should lie in a window from 22 ps below
+# the latest group's last flop up to it. A group outside it changes its own
+# delay buffers by the step that brings it nearest. At SS, BUFx4 in SLVT is
+# about 5.5 ps faster than in LVT and BUFx2 in SLVT about 12.4 ps; a new
+# BUFx2 in SLVT adds about 13 ps and a new BUFx4 in LVT 25. Each round is
+# measured again, since every change loads its parent net, and a group that
+# has changed three times stays as it is.
+variable masters [dict create \
+  BUFx4_ASAP7_75t_L  25.0 BUFx4_ASAP7_75t_SL 19.5 BUFx2_ASAP7_75t_SL 12.6]
+
+proc remove_delay { buffer } {
+  set upstream [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+proc outside { shift low high } {
+  if { $shift < $low } {
+    return [expr { $low - $shift }]
+  }
+  if { $shift > $high } {
+    return [expr { $shift - $high }]
+  }
+  return 0.0
+}
+
+set window_high $target
+set window_low [expr { $target - 22.0 }]
+set changes [dict create]
+for { set round 1 } { $round <= 8 } { incr round } {
+  set changed 0
+  dict for {input arrivals} $groups {
+    set low [expr { $window_low - [tcl::mathfunc::min {*}$arrivals] }]
+    set high [expr { $window_high - [tcl::mathfunc::max {*}$arrivals] }]
+    set now [outside 0.0 $low $high]
+    if { $now == 0.0 || ([dict exists $changes $input] && [dict get $changes $input] >= 3) } {
+      continue
+    }
+    set buffers {}
+    if { [dict exists $chains $input] } {
+      set buffers [dict get $chains $input]
+    }
+    # Options: a new buffer of either kind, or any buffer of the chain
+    # swapped to another master or removed
+    set options {}
+    foreach master { BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL } {
+      lappend options [list [dict get $masters $master] add {} $master]
+    }
+    foreach buffer $buffers {
+      set own [dict get $masters [[$buffer getMaster] getName]]
+      dict for {master delay} $masters {
+        if { $master ne [[$buffer getMaster] getName] } {
+          lappend options [list [expr { $delay - $own }] swap $buffer $master]
+        }
+      }
+      lappend options [list [expr { -$own }] remove $buffer {}]
+    }
+    set best {}
+    foreach option $options {
+      set left [outside [lindex $option 0] $low $high]
+      if { $left < $now - 1.0 && ($best eq {} || $left < [lindex $best 0]) } {
+        set best [list $left {*}$option]
+      }
+    }
+    if { $best eq {} } {
+      continue
+    }
+    lassign $best left shift action buffer master
+    switch $action {
+      add {
+        set new [insert_delay $input]
+        $new swapMaster [[ord::get_db] findMaster $master]
+        dict lappend chains $input $new
+      }
+      swap {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+      }
+      remove {
+        remove_delay $buffer
+        set kept {}
+        foreach other $buffers {
+          if { $other ne $buffer } {
+            lappend kept $other
+          }
+        }
+        dict set chains $input $kept
+      }
+    }
+    dict incr changes $input
+    incr changed
+  }
+  if { $changed == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  set groups [measure_groups]
+  report_spread $groups [format "clk after fine round %d (%d groups changed)" $round $changed]
+}
+set ranked {}
+dict for {input arrivals} $groups {
+  set masters {}
+  if { [dict exists $chains $input] } {
+    foreach buffer [dict get $chains $input] {
+      lappend masters [[$buffer getMaster] getName]
+    }
+  }
+  lappend ranked [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    "[[$input getInst] getName]/[[$input getMTerm] getName]" $masters]
+}
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 4] {
+  utl::info FLW 953 [format "earliest group %s: %.1f to %.1f ps, %s" [lindex $entry 2] [lindex $entry 0] [lindex $entry 1] [lindex $entry 3]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 4] {
+  utl::info FLW 953 [format "latest group %s: %.1f to %.1f ps, %s" [lindex $entry 2] [lindex $entry 0] [lindex $entry 1] [lindex $entry 3]]
 }
 utl::info FLW 952 "Clock delay buffers inserted: $inserted"
 
