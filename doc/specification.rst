@@ -753,6 +753,15 @@ The floorplan script finds the macros by query and derives these positions
 from the outline that synthesis sets. The first floorplan reports the row's
 width against the edge.
 
+A macro's pins lie one on every 48 nm track of its own M4 grid, 24 nm tall.
+Each macro is therefore lowered from its row, by less than one track, to
+where that grid meets the block's M4 tracks. Off track, every M4 wire that
+reaches a pin also touches or crowds a neighbour, and detailed routing
+failed to reach some pins. Global routing gives M5 and M6 no capacity over a
+3 um strip along each band of pins, so that the nets leave the pins west on
+M4, and keeps M6 over the gaps between the bands for nets that cross the
+macro.
+
 13.3 Pins
 ---------
 
@@ -847,7 +856,10 @@ the gated groups arrive up to 90 ps apart at SS while each group agrees within
 a few ps. Each gate's subtree, and each free leaf, is therefore lifted by
 delay buffers (about 25 ps each at SS) in front of its gate or leaf buffer
 toward the latest group. A gate whose subtree spreads by more than 10 ps is
-lifted leaf by leaf.
+lifted leaf by leaf. Whole buffers leave groups up to half a buffer apart,
+so every group is then brought into a window 22 ps deep below the latest
+one by finer steps: a delay buffer swapped to BUFx4 or BUFx2 in SLVT (about
+5.5 and 12.4 ps faster at SS), or one buffer more or less.
 
 The SRAM clock pins are kept off the tree while it is built, since the tree
 builder gives macros a separate tree that clocked them well ahead of their

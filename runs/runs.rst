@@ -23,6 +23,9 @@ r02    b48af36    detailed placement  -0.2      -0.0002   n/a     0 [1]_    n/a 
 r03    83b68f9    global route [2]_   +0.1      n/a       -12.5   0         n/a    86,605 [3]_ 20,224
 r04    a125abf    detailed route [4]_ +0.1      0.0       -0.035  0         n/a    87,313 [3]_ n/a
 r04b   588f11d    global route [5]_   -12.0     -0.012    +3.0    0         n/a    n/a         n/a
+r05a   b9ec9e3    detailed route [6]_ +0.23     0.0       +10.0   0         n/a    n/a         n/a
+r05b   7e8a5db    clock tree [7]_     +0.74     0.0       +10.0   n/a       n/a    n/a         n/a
+r06    7e8a5db    running [8]_        n/a       n/a       n/a     n/a       n/a    n/a         n/a
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -36,7 +39,16 @@ r04b   588f11d    global route [5]_   -12.0     -0.012    +3.0    0         n/a 
    in its first pass with DRT-0255 at SRAM pin edges (see the record).
 .. [5] The same clock-tree database, global-routed with the pin-edge strips
    of pre_grt.tcl and 60 congestion iterations; figures after its repair.
-   Its detailed route had not finished when the record was written.
+   Its incremental route after repair ran 75 minutes without ending and
+   was stopped (see r05), so it has no saved global-route database.
+.. [6] r04's clock-tree database, global-routed with strips over the SRAM
+   pin bands only; figures after its repair. Detailed routing stopped in its
+   first pass with DRT-0255 at SRAM pins that lie off the M4 tracks.
+.. [7] r04's stitched placement with the finer clock balance: flop spread
+   29.1 ps at SS and 18.7 ps at FF after the tree. Its global route with the
+   whole-edge strips failed with eight overflowing gcells (GRT-0116).
+.. [8] The full flow from the floorplan, with the SRAM pins on track; not
+   finished when this table was written.
 
 2 Records
 =========
@@ -46,3 +58,5 @@ r04b   588f11d    global route [5]_   -12.0     -0.012    +3.0    0         n/a 
 * ``r03_scan_cts_grt.rst``: scan chains, the clock tree and the first global route.
 * ``r04_balanced_tree_route.rst``: the balanced clock tree, SRAM clock taps and the
   first detailed route.
+* ``r05_pin_tracks_clock_balance.rst``: strips over the SRAM pin bands, the cause
+  of DRT-0255 (SRAM pins off the M4 tracks), the finer clock balance, and r06.

@@ -9,13 +9,16 @@ hypothesis per pass, and returned corrected or poisoned. The block is hardened
 flat in ASAP7 at 1.0625 GHz (941 ps) with six fakeram macros, and is instanced
 24 times in the memory controller.
 
-![Globally routed layout, run r04](runs/pictures/r04_grt.png)
+![Globally routed layout with the pin-band strips, run r05a](runs/pictures/r05a_grt.png)
 
 The block is **not signed off**. It is placed at the real clock, its scan
-chains are stitched, its clock tree is balanced and global routing has no
-overflow with setup and hold met to within 0.04 ps. The first detailed route
-stopped at the SRAM pin edges (DRT-0255), so there is no GDS and no whole
-sign-off run yet.
+chains are stitched, its clock tree is balanced, and global routing with
+strips over the SRAM pin bands has no overflow, with setup +0.23 ps and hold
+met with its 10 ps margin (r05a). Detailed routing has stopped twice at SRAM
+pins (DRT-0255). The cause is found: the SRAMs' pins lay 12 or 24 nm off the
+block's M4 tracks. The floorplan now puts them on track, and the full run
+with that fix (r06, commit 7e8a5db) had not finished at this commit, so there
+is no GDS and no whole sign-off run yet.
 
 ## Targets and results
 
@@ -23,12 +26,11 @@ Each figure names the run and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, WNS >= 0 | +0.5 ps after the tree, +0.1 ps after global-route repair | r04, a125abf |
-| Hold at SS and FF | >= 0 | met with 10 ps margin after the tree; -0.035 ps on one scan-in endpoint after global route | r04, a125abf |
-| Clock skew over the clk flops | 30 ps at SS | 40.5 ps at SS, 24.1 ps at FF (91.3 ps at SS before balancing) | r04, a125abf |
-| Global-route overflow | 0 | 0 (34.5% usage) | r04, a125abf |
-| Detailed routing | no violation | stopped in the first pass, DRT-0255 at SRAM pin edges | r04, a125abf |
-| Global route with pin-edge strips | 0 overflow, WNS >= 0 | 0 overflow, setup -12.0 ps on one endpoint, hold +3.0 ps; detailed route not finished | r04b, 588f11d |
+| Core clock at SS, setup | 941 ps, WNS >= 0 | +0.74 ps after the finer tree (r05b, 7e8a5db); +0.23 ps after global-route repair on the r04 tree (r05a, b9ec9e3); no extracted timing yet | r05a, r05b |
+| Hold at SS and FF | >= 0 | met with its 10 ps margin after the tree (r05b) and after global-route repair (r05a); no extracted timing yet | r05a, r05b |
+| Clock skew over the clk flops | 30 ps at SS | 29.1 ps at SS, 18.7 ps at FF after the tree, placement parasitics (40.5 and 24.1 ps in r04); not yet measured after routing | r05b, 7e8a5db |
+| Global-route overflow | 0 | 0 after about 20 extra iterations (32.4% usage), setup +0.23 ps and hold +10.0 ps after repair | r05a, b9ec9e3 |
+| Detailed routing | no violation | stopped in the first pass, DRT-0255 at four trial queue 0 pins and one 64x28 pin, which lay off the M4 tracks; the run with the pins on track is r06 | r05a, b9ec9e3 |
 | Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes on the placement netlist | r03, 83b68f9 |
 | Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
 | Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, 2c9eb0b |
@@ -39,7 +41,7 @@ Each figure names the run and the commit that made it.
 | Synthesized cells, LANES 4 / 5 | nearest 48,000 | 62,681 / 66,491, so LANES = 4 | r01, 58887e8 |
 | Starting utilization | 52% | 51.8% | r02, b48af36 |
 | Outline | 2:1, long edge south | 265.68 x 133.92 um die | r02, b48af36 |
-| SLVT share | <= 32% | 8.1% after the tree | r04, a125abf |
+| SLVT share | <= 32% | 8.1% after the tree; not yet measured on a final database | r04, a125abf |
 | Slice placement after routing | >= 95% within 1 um | 100% after the tree, not yet routed | r04, a125abf |
 | Static IR drop | <= 3% per rail | not measured | |
 
@@ -59,16 +61,19 @@ input.
 Open, each listed in `signoff/pending`:
 
 - Detailed routing, GDS, parasitics and every layout, timing and deck check
-  of the whole sign-off run. The first detailed route stopped on guides that
-  climbed over the SRAMs at their pin edges. `flow/scripts/pre_grt.tcl` now
-  removes that capacity and gives M4 its full capacity at the pins. With it
-  global routing ended at one overflowing gcell after 30 extra iterations,
-  and with 60 it reached none (setup -12.0 ps on one endpoint after repair).
-  Its detailed route had not finished at this commit (runs/r04).
-- The clk flops spread over 40.5 ps at SS after balancing, against the 30 ps
-  target, because delay buffers come in steps of about 25 ps.
-- One scan-in endpoint is 0.035 ps short of hold after the global-route
-  repair.
+  of the whole sign-off run, and the project's checks on the final database.
+  Detailed routing stopped twice in its first pass at SRAM pins (DRT-0255,
+  runs/r04 and runs/r05). Strips over the whole pin edge (r04b) walled the
+  macros off from nets that cross them, and the incremental route after
+  repair did not end; strips over the pin bands alone (r05a) route globally
+  in about 20 iterations. The second stop showed the cause: the pins lay 12
+  or 24 nm off the block's M4 tracks. `flow/scripts/place_macros.tcl` now
+  lowers each macro onto the tracks. The full run with that fix and the
+  finer clock balance, r06 at commit 7e8a5db, had passed the floorplan and
+  was placing at this commit.
+- The clock skew target of 30 ps is met after the tree only with placement
+  parasitics (29.1 ps at SS, r05b, the second attempt); routed parasitics
+  may move it. The first attempt, with whole delay buffers, gave 40.5 ps.
 - Three mutants survive that no test can reach (listed in
   doc/specification.rst, section 17): a division step used only to rebuild
   the check symbol, which feeds no output, the `configured` term of the flag,
