@@ -757,7 +757,7 @@ A macro's pins lie one on every 48 nm track of its own M4 grid, 24 nm tall.
 Each macro is therefore lowered from its row, by less than one track, to
 where that grid meets the block's M4 tracks. Off track, every M4 wire that
 reaches a pin also touches or crowds a neighbour, and detailed routing
-failed to reach some pins. Global routing gives M5 and M6 no capacity over a
+failed to reach some pins. Global routing gives M5 to M7 no capacity over a
 3 um strip along each band of pins, so that the nets leave the pins west on
 M4, and keeps M6 over the gaps between the bands for nets that cross the
 macro.

@@ -143,7 +143,12 @@ track has the full 24 nm spacing to both neighbours.
    [INFO FLW-0915] u_trial_queue.gen_macro\[0\].u_sram.u_macro  R0 (186.084 85.824) (219.334 132.624)
    [INFO FLW-0915] u_trial_queue.gen_macro\[2\].u_sram.u_macro  R0 (231.336 33.456) (264.586 80.256)
 
-Whether this cures DRT-0255 is known only once r06's detailed route has run.
+For ``rd_out[39]`` the guide had climbed from the pin's gcell to M7 and ran
+along the edge, which the strips allowed, since they held only M5 and M6.
+``pre_grt.tcl`` now takes M7 over the pin bands too; M7 carried 5.5% of the
+routed demand in r05a, and the strips are 3 um wide.
+
+Whether these cure DRT-0255 is known only once r06's detailed route has run.
 
 5 Finer clock balance (r05b)
 ============================
@@ -191,9 +196,10 @@ target holds with routed parasitics is known only after r06's route.
 6 r06
 =====
 
-r06 runs ``make flow-all`` at 7e8a5db: the floorplan with the SRAM pins on
-track, placement, scan stitching, the finer clock balance, the pin-band
-strips, detailed routing, fill and GDS, then the whole sign-off run and the
+r06 runs ``make flow-all`` from 7e8a5db, with the M7 strips of the commit
+that follows it (in force from its global route on): the floorplan with the
+SRAM pins on track, placement, scan stitching, the finer clock balance, the
+pin-band strips, detailed routing, fill and GDS, then the whole sign-off run and the
 project's own checks. It had passed the floorplan (111 s) and was placing
 when this record was written.
 

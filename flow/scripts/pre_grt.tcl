@@ -7,9 +7,11 @@
 # edge (read data, write data, and address with controls), with 7.2 um gaps
 # between them. The first detailed route failed (DRT-0255) on pins whose
 # guides climbed to M6 right at that edge, where the pins' M5 stubs and M6
-# tracks cannot all fit. M5 and M6 get no capacity over a strip along each
+# tracks cannot all fit. M5 to M7 get no capacity over a strip along each
 # band, from 0.6 um below it to 0.6 um above, so that every guide leaves the
-# pins west on M4 and turns in the channel. The gaps keep their M6 tracks:
+# pins west on M4 and turns in the channel. In the second failed route one
+# guide climbed from its pin straight to M7 along the edge, so M7 is in the
+# strip too (it carries 6% of the wire). The gaps keep their M6 tracks:
 # with the strips over the whole edge, each macro was a barrier 47 um tall
 # to every net that had to cross it, and nets between the two trial queue
 # macros overflowed there.
@@ -44,7 +46,7 @@ foreach inst [$block getInsts] {
     lassign $band low high
     set y0 [expr { max($low - $pad, [$box yMin] / double($dbu)) }]
     set y1 [expr { min($high + $pad, [$box yMax] / double($dbu)) }]
-    foreach layer { M5 M6 } {
+    foreach layer { M5 M6 M7 } {
       set_global_routing_region_adjustment [list $x0 $y0 [expr { $x0 + $strip }] $y1] \
         -layer $layer -adjustment 1.0
     }
