@@ -22,8 +22,8 @@ r05a        r04 tree, strips over the   global route, and detailed routing until
             pin bands (b9ec9e3)         DRT-0255 in its first pass
 r05b        r04 placement, finer clock  clock tree; its global route with the
             balance (7e8a5db)           whole-edge strips failed (GRT-0116)
-r06         full run from the           started at 7e8a5db; not finished at the
-            floorplan (7e8a5db)         commit of this record
+r06         full run from the           detailed routing, first pass; not
+            floorplan (83a9546)         finished at the commit of this record
 ==========  ==========================  ==========================================
 
 r05a and r05b ran in scratch work folders beside the build folder, so that
@@ -196,16 +196,95 @@ target holds with routed parasitics is known only after r06's route.
 6 r06
 =====
 
-r06 runs ``make flow-all`` from 7e8a5db, with the M7 strips of the commit
-that follows it (in force from its global route on): the floorplan with the
-SRAM pins on track, placement, scan stitching, the finer clock balance, the
-pin-band strips, detailed routing, fill and GDS, then the whole sign-off run and the
-project's own checks. It had passed the floorplan (111 s) and was placing
-when this record was written.
+r06 runs ``make flow-all`` from 7e8a5db, with the M7 strips of 83a9546 (in
+force from its global route on): the floorplan with the SRAM pins on track,
+placement, scan stitching, the finer clock balance, the pin-band strips,
+detailed routing, fill and GDS, then the whole sign-off run and the
+project's own checks. Synthesis was kept by its input hash.
+
+=============  ==========
+Stage          Time (s)
+=============  ==========
+floorplan      111
+global place   465
+placement      174
+scan stitch    107
+clock tree     661
+global route   1,531
+=============  ==========
+
+6.1 Clock tree
+--------------
+
+The macros moved by 24 to 36 nm, and placement and the tree came out
+different from r04's: before balancing the flops spread over 114.5 ps at SS
+(r04: 91.3 ps), with the latest group at 497.0 ps.
+
+.. code-block:: text
+
+   [INFO FLW-0951] clk before balancing: 421 groups, 12886 flops, SS arrival 382.5 to 497.0 ps, spread 114.5 ps
+   [INFO FLW-0951] clk after coarse round 1 (525 groups delayed, 24.4 ps a buffer): ... SS arrival 482.4 to 522.2 ps, spread 39.8 ps
+   [INFO FLW-0951] clk after fine round 1 (479 groups changed): ... SS arrival 477.5 to 503.8 ps, spread 26.3 ps
+   [INFO FLW-0951] clk after fine round 4 (1 groups changed): ... SS arrival 476.7 to 497.9 ps, spread 21.2 ps
+   [INFO FLW-0952] Clock delay buffers inserted: 1507
+   [INFO FLW-0951] clk with the SRAMs placed: 526 groups, 12886 flops, SS arrival 476.7 to 498.6 ps, spread 21.8 ps
+
+After repair and legalization (``make flow-skew FLOW_REPORT_DB=4_cts``,
+placement parasitics):
+
+==============================  ===================  ===================
+After the tree and repair       SS late arrival      FF early arrival
+==============================  ===================  ===================
+clk flops (12,886)              477.4 to 504.0 ps    251.3 to 273.6 ps
+clk flop spread                 26.6 ps              22.3 ps
+ring_clk flops (405)            196.1 to 201.8 ps    96.2 to 100.6 ps
+SRAM clock pins                 435.6 to 548.7 ps    231.0 to 289.4 ps
+==============================  ===================  ===================
+
+Setup was -85.7 ps before repair (272 endpoints) and +0.17 ps after. Hold
+repair ended at +5.3 ps on a scan-in pin of a MAC lane's state register
+(RSZ-0064: short of the 10 ps margin, not of hold). The database holds
+87,804 instances, 12,887 of them hold buffers and 1,241 clock delay buffers.
+
+6.2 Global route
+----------------
+
+No overflow after about 15 extra iterations (86 overflowing gcells after 5
+and 2 after 10, all at trial queue 0's pin column).
+
+.. image:: pictures/r06_grt.png
+   :width: 640
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              682171        262007           38.41%             0 /  0 /  0
+   M3              973385        442276           45.44%             0 /  0 /  0
+   M4              998754        406432           40.69%             0 /  0 /  0
+   M5              806571        217762           27.00%             0 /  0 /  0
+   M6              611853        164177           26.83%             0 /  0 /  0
+   M7              613972         34949            5.69%             0 /  0 /  0
+   Total          4686706       1527603           32.59%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1025502 um
+
+Setup was -86.0 ps before repair (322 endpoints, the output stage's head
+registers) and +0.81 ps after; hold repair ended at +7.9 ps. The incremental
+route after repair took 76 s.
+
+6.3 Detailed route
+------------------
+
+Detailed routing's first pass met none of the DRT-0255 stops of r04 and
+r05a, which had come within its first tenth. At 80% of the first pass, 39
+minutes into it, it counted 35,197 violations and used 27.6 GB. It had not finished when this record was
+committed; the fill, the final report, the GDS, the whole sign-off run and
+the project's checks on the final database follow it in the same build
+folder.
 
 7 Not checked
 =============
 
 No detailed route has finished, so there is still no GDS, no extracted
-timing and no run of the layout, timing, deck, power or IR checks. r05a's
-and r05b's databases are not kept as results of the flow.
+timing and no run of the layout, timing, deck, power or IR checks. The clock
+spread is measured with placement parasitics only. r05a's and r05b's
+databases are not kept as results of the flow.

@@ -25,7 +25,7 @@ r04    a125abf    detailed route [4]_ +0.1      0.0       -0.035  0         n/a 
 r04b   588f11d    global route [5]_   -12.0     -0.012    +3.0    0         n/a    n/a         n/a
 r05a   b9ec9e3    detailed route [6]_ +0.23     0.0       +10.0   0         n/a    n/a         n/a
 r05b   7e8a5db    clock tree [7]_     +0.74     0.0       +10.0   n/a       n/a    n/a         n/a
-r06    7e8a5db    running [8]_        n/a       n/a       n/a     n/a       n/a    n/a         n/a
+r06    83a9546    running [8]_        +0.81     0.0       +7.9    0         n/a    87,804 [3]_ n/a
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -47,8 +47,11 @@ r06    7e8a5db    running [8]_        n/a       n/a       n/a     n/a       n/a 
 .. [7] r04's stitched placement with the finer clock balance: flop spread
    29.1 ps at SS and 18.7 ps at FF after the tree. Its global route with the
    whole-edge strips failed with eight overflowing gcells (GRT-0116).
-.. [8] The full flow from the floorplan, with the SRAM pins on track; not
-   finished when this table was written.
+.. [8] The full flow from the floorplan, with the SRAM pins on track, the
+   finer clock balance and the pin-band strips on M5 to M7 (floorplan to
+   clock tree as at 7e8a5db). Setup and hold after the global-route repair.
+   Its detailed route was in its first pass, with no DRT-0255, when this
+   table was written.
 
 2 Records
 =========

@@ -9,16 +9,17 @@ hypothesis per pass, and returned corrected or poisoned. The block is hardened
 flat in ASAP7 at 1.0625 GHz (941 ps) with six fakeram macros, and is instanced
 24 times in the memory controller.
 
-![Globally routed layout with the pin-band strips, run r05a](runs/pictures/r05a_grt.png)
+![Globally routed layout, run r06](runs/pictures/r06_grt.png)
 
 The block is **not signed off**. It is placed at the real clock, its scan
-chains are stitched, its clock tree is balanced, and global routing with
-strips over the SRAM pin bands has no overflow, with setup +0.23 ps and hold
-met with its 10 ps margin (r05a). Detailed routing has stopped twice at SRAM
-pins (DRT-0255). The cause is found: the SRAMs' pins lay 12 or 24 nm off the
-block's M4 tracks. The floorplan now puts them on track, and the full run
-with that fix (r06, commit 7e8a5db) had not finished at this commit, so there
-is no GDS and no whole sign-off run yet.
+chains are stitched, its clock tree is balanced to 26.6 ps over the clk
+flops at SS (placement parasitics), and global routing has no overflow with
+setup +0.81 ps and hold +7.9 ps after repair (r06). Detailed routing had
+stopped twice at SRAM pins (DRT-0255) because the pins lay 12 or 24 nm off
+the block's M4 tracks; the floorplan now puts them on track, and r06's
+detailed route passed the point where both earlier routes stopped. It had
+not finished at this commit, so there is no GDS and no whole sign-off run
+yet.
 
 ## Targets and results
 
@@ -26,23 +27,23 @@ Each figure names the run and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, WNS >= 0 | +0.74 ps after the finer tree (r05b, 7e8a5db); +0.23 ps after global-route repair on the r04 tree (r05a, b9ec9e3); no extracted timing yet | r05a, r05b |
-| Hold at SS and FF | >= 0 | met with its 10 ps margin after the tree (r05b) and after global-route repair (r05a); no extracted timing yet | r05a, r05b |
-| Clock skew over the clk flops | 30 ps at SS | 29.1 ps at SS, 18.7 ps at FF after the tree, placement parasitics (40.5 and 24.1 ps in r04); not yet measured after routing | r05b, 7e8a5db |
-| Global-route overflow | 0 | 0 after about 20 extra iterations (32.4% usage), setup +0.23 ps and hold +10.0 ps after repair | r05a, b9ec9e3 |
-| Detailed routing | no violation | stopped in the first pass, DRT-0255 at four trial queue 0 pins and one 64x28 pin, which lay off the M4 tracks; the run with the pins on track is r06 | r05a, b9ec9e3 |
+| Core clock at SS, setup | 941 ps, WNS >= 0 | +0.17 ps after the tree, +0.81 ps after global-route repair; no extracted timing yet | r06, 83a9546 |
+| Hold at SS and FF | >= 0 | +5.3 ps after the tree (short of the 10 ps repair margin on one scan-in pin), +7.9 ps after global-route repair; no extracted timing yet | r06, 83a9546 |
+| Clock skew over the clk flops | 30 ps at SS | 26.6 ps at SS, 22.3 ps at FF after the tree, placement parasitics (second attempt; 40.5 and 24.1 ps in r04); not yet measured after routing | r06, 83a9546 |
+| Global-route overflow | 0 | 0 after about 15 extra iterations (32.6% usage, 1,025,502 um) | r06, 83a9546 |
+| Detailed routing | no violation | running: its first pass met no DRT-0255; r04 and r05a had stopped there at SRAM pins off the M4 tracks | r06, 83a9546 |
 | Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes on the placement netlist | r03, 83b68f9 |
 | Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
 | Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, 2c9eb0b |
 | Clean or hinted latency | <= 16 cycles | 14 | sign-off bench, 2c9eb0b |
 | Coverage, lines and branches | >= 90% each | 100% and 99.2% | sign-off coverage, 2c9eb0b |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, 2c9eb0b |
-| Placed instances | about 48,000 (ceiling 96,000) | 87,313 after the tree (69,696 placed before it) | r04, a125abf |
+| Placed instances | about 48,000 (ceiling 96,000) | 87,804 after the tree (70,568 in the stitched placement, taps included), 12,887 of them hold buffers | r06, 83a9546 |
 | Synthesized cells, LANES 4 / 5 | nearest 48,000 | 62,681 / 66,491, so LANES = 4 | r01, 58887e8 |
 | Starting utilization | 52% | 51.8% | r02, b48af36 |
 | Outline | 2:1, long edge south | 265.68 x 133.92 um die | r02, b48af36 |
-| SLVT share | <= 32% | 8.1% after the tree; not yet measured on a final database | r04, a125abf |
-| Slice placement after routing | >= 95% within 1 um | 100% after the tree, not yet routed | r04, a125abf |
+| SLVT share | <= 32% | 8.3% after the tree; not yet measured on a final database | r06, 83a9546 |
+| Slice placement after routing | >= 95% within 1 um | 100% of 3,072 after the tree, not yet routed | r06, 83a9546 |
 | Static IR drop | <= 3% per rail | not measured | |
 
 ## Status
@@ -63,25 +64,25 @@ Open, each listed in `signoff/pending`:
 - Detailed routing, GDS, parasitics and every layout, timing and deck check
   of the whole sign-off run, and the project's checks on the final database.
   Detailed routing stopped twice in its first pass at SRAM pins (DRT-0255,
-  runs/r04 and runs/r05). Strips over the whole pin edge (r04b) walled the
-  macros off from nets that cross them, and the incremental route after
-  repair did not end; strips over the pin bands alone (r05a) route globally
-  in about 20 iterations. The second stop showed the cause: the pins lay 12
-  or 24 nm off the block's M4 tracks. `flow/scripts/place_macros.tcl` now
-  lowers each macro onto the tracks. The full run with that fix and the
-  finer clock balance, r06 at commit 7e8a5db, had passed the floorplan and
-  was placing at this commit.
-- The clock skew target of 30 ps is met after the tree only with placement
-  parasitics (29.1 ps at SS, r05b, the second attempt); routed parasitics
-  may move it. The first attempt, with whole delay buffers, gave 40.5 ps.
+  runs/r04 and runs/r05): the pins lay 12 or 24 nm off the block's M4
+  tracks. `flow/scripts/place_macros.tcl` now lowers each macro onto the
+  tracks, and `flow/scripts/pre_grt.tcl` keeps M5 to M7 off 3 um strips over
+  the SRAM pin bands only (strips over the whole edge walled the macros off,
+  and r04b's incremental route after repair did not end). r06, the full run
+  with these fixes from the floorplan, was in its detailed route at this
+  commit, past the point where both earlier routes stopped.
+- The clock skew target of 30 ps is met after the tree with placement
+  parasitics only (26.6 ps at SS in r06, the second attempt); routed
+  parasitics may move it. The first attempt, with whole delay buffers, gave
+  40.5 ps.
 - Three mutants survive that no test can reach (listed in
   doc/specification.rst, section 17): a division step used only to rebuild
   the check symbol, which feeds no output, the `configured` term of the flag,
   which is implied by `enable`, and a snapshot arming bit that only a reset
   shorter than the 40 ns minimum could expose.
 - The design is above the planned size: 62,681 synthesized cells against
-  about 48,000, and 87,313 instances after the tree, 12,504 of them hold
-  buffers that the scan-in paths need.
+  about 48,000, and 87,804 instances after the tree (r06), 12,887 of them
+  hold buffers that the scan-in paths and SRAM inputs need.
 
 ## RTL freeze
 
