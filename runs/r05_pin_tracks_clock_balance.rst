@@ -275,11 +275,21 @@ route after repair took 76 s.
 ------------------
 
 Detailed routing's first pass met none of the DRT-0255 stops of r04 and
-r05a, which had come within its first tenth. At 80% of the first pass, 39
-minutes into it, it counted 35,197 violations and used 27.6 GB. It had not finished when this record was
-committed; the fill, the final report, the GDS, the whole sign-off run and
-the project's checks on the final database follow it in the same build
-folder.
+r05a, which had come within its first tenth. It took 1 h 04 min on ten
+threads (10 h of CPU, 29.7 GB at the peak) and ended with 50,012 violations
+and 893,780 um of wire, after which the second pass began.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 50012.
+   [INFO DRT-0267] cpu time = 10:00:17, elapsed time = 01:03:44, memory = 27486.64 (MB), peak = 29656.11 (MB)
+   Total wire length = 893780 um.
+
+The route had not finished when this record was committed; at the pace of
+the first pass it needs hours more, and whether its violations converge to
+none is not known. The fill, the final report, the GDS, the whole sign-off
+run and the project's checks on the final database follow it in the same
+build folder.
 
 7 Not checked
 =============

@@ -50,8 +50,8 @@ r06    83a9546    running [8]_        +0.81     0.0       +7.9    0         n/a 
 .. [8] The full flow from the floorplan, with the SRAM pins on track, the
    finer clock balance and the pin-band strips on M5 to M7 (floorplan to
    clock tree as at 7e8a5db). Setup and hold after the global-route repair.
-   Its detailed route was in its first pass, with no DRT-0255, when this
-   table was written.
+   Its detailed route ended its first pass with no DRT-0255 and 50,012
+   violations, and was in its second pass when this table was written.
 
 2 Records
 =========

@@ -17,9 +17,9 @@ flops at SS (placement parasitics), and global routing has no overflow with
 setup +0.81 ps and hold +7.9 ps after repair (r06). Detailed routing had
 stopped twice at SRAM pins (DRT-0255) because the pins lay 12 or 24 nm off
 the block's M4 tracks; the floorplan now puts them on track, and r06's
-detailed route passed the point where both earlier routes stopped. It had
-not finished at this commit, so there is no GDS and no whole sign-off run
-yet.
+detailed route finished its first pass with no such stop (50,012 violations
+left to its later passes). It had not finished at this commit, so there is
+no GDS and no whole sign-off run yet.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Each figure names the run and the commit that made it.
 | Hold at SS and FF | >= 0 | +5.3 ps after the tree (short of the 10 ps repair margin on one scan-in pin), +7.9 ps after global-route repair; no extracted timing yet | r06, 83a9546 |
 | Clock skew over the clk flops | 30 ps at SS | 26.6 ps at SS, 22.3 ps at FF after the tree, placement parasitics (second attempt; 40.5 and 24.1 ps in r04); not yet measured after routing | r06, 83a9546 |
 | Global-route overflow | 0 | 0 after about 15 extra iterations (32.6% usage, 1,025,502 um) | r06, 83a9546 |
-| Detailed routing | no violation | running: its first pass met no DRT-0255; r04 and r05a had stopped there at SRAM pins off the M4 tracks | r06, 83a9546 |
+| Detailed routing | no violation | running: its first pass ended with no DRT-0255 and 50,012 violations (r04 and r05a had stopped in it at SRAM pins off the M4 tracks) | r06, 83a9546 |
 | Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes on the placement netlist | r03, 83b68f9 |
 | Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
 | Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, 2c9eb0b |
@@ -69,8 +69,10 @@ Open, each listed in `signoff/pending`:
   tracks, and `flow/scripts/pre_grt.tcl` keeps M5 to M7 off 3 um strips over
   the SRAM pin bands only (strips over the whole edge walled the macros off,
   and r04b's incremental route after repair did not end). r06, the full run
-  with these fixes from the floorplan, was in its detailed route at this
-  commit, past the point where both earlier routes stopped.
+  with these fixes from the floorplan, finished the first pass of its
+  detailed route with no DRT-0255 and 50,012 violations, and was in its
+  second pass at this commit; whether the violations converge to none is
+  not known yet.
 - The clock skew target of 30 ps is met after the tree with placement
   parasitics only (26.6 ps at SS in r06, the second attempt); routed
   parasitics may move it. The first attempt, with whole delay buffers, gave
