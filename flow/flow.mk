@@ -36,7 +36,7 @@ FLOW_ORFS_LATE  = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $(FL
 
 # Arguments that each stage's hash covers
 $(foreach stage,synth floorplan place-gp place scan,$(eval FLOW_ARGS_$(stage) = $$(FLOW_ORFS_ARGS)))
-$(foreach stage,cts grt route finish,$(eval FLOW_ARGS_$(stage) = $$(FLOW_LATE_ARGS)))
+$(foreach stage,cts grt route eco finish,$(eval FLOW_ARGS_$(stage) = $$(FLOW_LATE_ARGS)))
 
 FLOW_SOURCES   := $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -58,7 +58,8 @@ FLOW_SCAN_INPUTS    = $(FLOW_STAMPS)/place flow/scripts/scan_stitch.tcl
 FLOW_CTS_INPUTS     = $(FLOW_STAMPS)/scan flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 FLOW_GRT_INPUTS     = $(FLOW_STAMPS)/cts flow/scripts/pre_grt.tcl
 FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/grt
-FLOW_FINISH_INPUTS  = $(FLOW_STAMPS)/route
+FLOW_ECO_INPUTS     = $(FLOW_STAMPS)/route flow/scripts/eco.tcl
+FLOW_FINISH_INPUTS  = $(FLOW_STAMPS)/eco
 
 # -----------------------------------------------------------------------------
 # Stage runner
@@ -95,7 +96,7 @@ endef
 # -----------------------------------------------------------------------------
 
 .PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-scan flow-cts flow-grt flow-route \
-        flow-all flow-timing flow-slices flow-skew
+        flow-eco flow-all flow-timing flow-slices flow-skew
 
 flow-synth:
 	$(call flow-stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,Floorplan,\
@@ -147,7 +148,34 @@ flow-route: flow-grt
 	$(call flow-stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,Finishing,\
 	  $(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-flow-all: flow-route
+# The timing ECO reads a copy of the routed database, 5_4_routed.odb, taken
+# whenever the route stage has a new result. eco.tcl renames the nets that
+# share a cell's name, judges the database on extracted parasitics and
+# repairs it only when setup or hold misses its margin. Its result replaces
+# 5_route.odb for the finishing stage. A step's log ends in a
+# pipe, so each step is judged by the file that it writes.
+FLOW_ECO_RUN = $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+
+flow-eco: flow-route
+	@cmp -s $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.eco_base 2>/dev/null || { \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_routed.odb && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_routed.sdc && \
+	  cp $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.eco_base; }
+	$(call flow-stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_5_eco.odb,end of file,\
+	  rm -f $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/5_4_eco.decision && \
+	  $(FLOW_ECO_RUN) ECO_STEP=judge RUN_LOG_NAME_STEM=5_4_eco_judge && \
+	  test -f $(FLOW_RESULTS)/5_4_eco.decision && \
+	  if [ "$$(cat $(FLOW_RESULTS)/5_4_eco.decision)" = repair ]; then \
+	    rm -f $(FLOW_RESULTS)/5_5_eco.odb && \
+	    $(FLOW_ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco_repair && \
+	    test -f $(FLOW_RESULTS)/5_5_eco.odb && \
+	    $(FLOW_ECO_RUN) ECO_STEP=report RUN_LOG_NAME_STEM=5_4_eco_report; \
+	  fi && \
+	  test -f $(FLOW_RESULTS)/5_5_eco.odb && \
+	  cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/5_route.sdc)
+
+flow-all: flow-eco
 	$(call flow-stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,end of file,\
 	  $(FLOW_ORFS_LATE) do-finish && $(FLOW_ORFS_LATE) do-gds)
 

@@ -1,0 +1,242 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Timing ECO on the routed database
+# -----------------------------------------------------------------------------
+#
+# flow.mk runs this script up to three times, each a step named by ECO_STEP:
+#
+#   judge   reads the routed database (5_4_routed.odb, a copy of the route
+#           stage's result), renames the nets that share a cell's name and
+#           writes it as 5_5_eco.odb. It then extracts it, times both
+#           corners and writes 5_4_eco.decision: "keep" when setup and hold
+#           meet their ECO margins, else "repair". The extraction is written
+#           to 5_4_routed.spef.
+#   repair  reads the routed database again, with 5_4_routed.spef, renames
+#           the same nets, removes
+#           the fill, repairs setup and then hold, legalizes the new and
+#           resized cells with every other cell locked, removes the wires of
+#           each net whose pins changed or moved, routes those nets again
+#           incrementally, puts the fill back and writes 5_5_eco.odb.
+#   report  extracts 5_5_eco.odb and reports its slacks.
+#
+# Extraction drops the router's patches from the database in memory, so no
+# step writes a database after extracting it.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Margins over the extracted figures, in the libraries' unit (ps). Setup keeps
+# 3 ps for the difference between this extraction and sign-off's; hold keeps
+# the 10 ps of the tree stage.
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3 }]
+set hold_margin  [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10 }]
+set step $::env(ECO_STEP)
+
+namespace eval eco {
+
+proc block { } {
+  return [ord::get_db_block]
+}
+
+proc extract { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# Worst slacks over both corners (ps), logged with the setup TNS and with
+# each corner's
+proc figures { tag } {
+  set setup [sta::worst_slack -max]
+  set hold  [sta::worst_slack -min]
+  utl::info FLW 970 [format "ECO %s: worst setup %.1f ps, worst hold %.1f ps, setup TNS %.1f ps" \
+    $tag $setup $hold [sta::total_negative_slack -max]]
+  foreach name [sta::scenes] {
+    utl::info FLW 975 [format "ECO %s, corner %s: worst setup %.1f ps, worst hold %.1f ps" $tag $name \
+      [sta::worst_slack -max -scene $name] [sta::worst_slack -min -scene $name]]
+  }
+  return [list $setup $hold]
+}
+
+proc signal_net { net } {
+  return [expr { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} }]
+}
+
+proc pins_of { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Per instance its master, location and orientation; per signal net its pins
+proc snapshot { } {
+  set state [dict create inst {} net {}]
+  foreach inst [[block] getInsts] {
+    dict set state inst [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[block] getNets] {
+    if { [signal_net $net] } {
+      dict set state net [$net getName] [pins_of $net]
+    }
+  }
+  return $state
+}
+
+# Signal nets whose pins changed, or whose cells moved or changed master
+proc changed_nets { before } {
+  set insts [dict get $before inst]
+  set nets  [dict get $before net]
+  set changed [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if { ![dict exists $insts $name] || [dict get $insts $name] ne $now } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && $net ne {} && [signal_net $net] } {
+          dict set changed [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach net [[block] getNets] {
+    if { [signal_net $net] } {
+      set name [$net getName]
+      if { ![dict exists $nets $name] || [dict get $nets $name] ne [pins_of $net] } {
+        dict set changed $name 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+# Locks each placed cell that kept its master, so that only new and resized
+# cells move in legalization; returns the locked cells.
+proc lock_unchanged { before } {
+  set insts [dict get $before inst]
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $insts $name]
+         && [lindex [dict get $insts $name] 0] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# A Verilog netlist can't hold a net and a cell of one name, which the
+# SRAM clock taps of post_cts.tcl have. Each such net gets the suffix _net.
+proc rename_clashing_nets { } {
+  set cells [dict create]
+  foreach inst [[block] getInsts] {
+    dict set cells [$inst getName] 1
+  }
+  set renamed 0
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    if { [dict exists $cells $name] } {
+      set new ${name}_net
+      while { [[block] findNet $new] ne "NULL" || [dict exists $cells $new] } {
+        append new _
+      }
+      $net rename $new
+      incr renamed
+    }
+  }
+  utl::info FLW 977 "ECO: $renamed nets renamed that shared a cell's name"
+}
+
+proc route_args { } {
+  return [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+}
+
+}
+
+# =============================================================================
+# Steps
+# =============================================================================
+
+switch -- $step {
+  judge {
+    load_design 5_4_routed.odb 5_4_routed.sdc
+    set_propagated_clock [all_clocks]
+    eco::rename_clashing_nets
+    orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
+    eco::extract $::env(RESULTS_DIR)/5_4_routed.spef
+    lassign [eco::figures routed] setup hold
+    if { $setup < $setup_margin || $hold < $hold_margin } {
+      set decision repair
+    } else {
+      set decision keep
+    }
+    set out [open $::env(RESULTS_DIR)/5_4_eco.decision w]
+    puts $out $decision
+    close $out
+    utl::info FLW 972 [format "ECO decision: %s (margins: setup %.1f ps, hold %.1f ps)" \
+      $decision $setup_margin $hold_margin]
+  }
+  repair {
+    load_design 5_4_routed.odb 5_4_routed.sdc
+    set_propagated_clock [all_clocks]
+    eco::rename_clashing_nets
+    read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+    set before [eco::snapshot]
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Cells that kept their masters keep their places; repair's new and
+    # resized cells are legalized around them.
+    set locked [eco::lock_unchanged $before]
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set nets [eco::changed_nets $before]
+    utl::info FLW 971 "ECO: [llength $nets] nets to route again"
+    foreach name $nets {
+      set net [[eco::block] findNet $name]
+      if { $net ne "NULL" && $net ne {} } {
+        set wire [$net getWire]
+        if { $wire ne "NULL" && $wire ne {} } {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}[eco::route_args]
+    if { [repair_antennas] } {
+      detailed_route {*}[eco::route_args]
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+    if { ![design_is_routed] } {
+      utl::error FLW 974 "ECO: the design has unrouted nets"
+    }
+    orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
+  }
+  report {
+    load_design 5_5_eco.odb 5_5_eco.sdc
+    set_propagated_clock [all_clocks]
+    eco::extract $::env(RESULTS_DIR)/5_5_eco.spef
+    lassign [eco::figures "after repair"] setup hold
+    if { $setup < $setup_margin || $hold < $hold_margin } {
+      utl::warn FLW 973 "ECO: the margins are still missed after one repair"
+    }
+  }
+  default {
+    utl::error FLW 976 "ECO_STEP must be judge, repair or report, not '$step'"
+  }
+}
