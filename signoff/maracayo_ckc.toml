@@ -80,15 +80,31 @@ scheme = "synchroniser"
 from   = ["*cfg_req", "*snap_req", "*cfg_ack", "*snap_ack", "*cfg_fetch"]
 reason = "four-phase request and acknowledge levels of the configuration and snapshot handshakes, each through ckc_sync"
 
+# cfg_bus is {clear, enable, threshold, hint, key1, key0} of ckc_ring. In the
+# final netlist most of its bits go by those registers' names.
 [[crossing]]
 scheme = "qualified"
-from   = ["*cfg_bus"]
+from   = ["*cfg_bus", "u_ring.clear", "u_ring.enable", "u_ring.threshold", "u_ring.key1", "u_ring.key0"]
 reason = "the ring holds cfg_bus while cfg_req or the synchronized acknowledge is high, and ckc_config loads its copies only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["*snap_bus", "*cfg_refused"]
 reason = "the core holds snap_bus and cfg_refused while its acknowledge is high, and ckc_ring copies them only on the synchronized acknowledge"
+
+# =============================================================================
+# Registers that synthesis re-creates
+# =============================================================================
+
+# Each PRINCE round starts with S-box lookups, which Yosys turns into ROMs
+# (proc_rom). memory_dff then merges the stage registers of rounds 0 to 2 into
+# the ROMs' read ports as address registers, and memory_map builds them again
+# as flip-flops with no names. The stages of rounds 3 to 5 keep the flattened
+# names of the array (state[192] for the RTL's state[3][0]). No register of the
+# final netlist is paired with these, so what they feed rests on the random runs.
+[[retimed]]
+registers = ["u_mac_engine.gen_lane*.u_lane.state*"]
+reason    = "Yosys merges the MAC lanes' stage registers into the S-box ROMs' read ports and rebuilds them without names, and flattens the names of the others"
 
 # =============================================================================
 # Test logic added by the flow
