@@ -9,7 +9,7 @@
 #           stage's result), renames the nets that share a cell's name and
 #           writes it as 5_5_eco.odb. It then extracts it, times both
 #           corners and writes 5_4_eco.decision: "keep" when setup and hold
-#           meet their ECO margins, else "repair". The extraction is written
+#           are at or above their triggers, else "repair". The extraction is written
 #           to 5_4_routed.spef.
 #   repair  reads the routed database again, with 5_4_routed.spef, renames
 #           the same nets, removes
@@ -24,11 +24,14 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Margins over the extracted figures, in the libraries' unit (ps). Setup keeps
-# 3 ps for the difference between this extraction and sign-off's; hold keeps
-# the 10 ps of the tree stage.
-set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3 }]
-set hold_margin  [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10 }]
+# Slacks in the libraries' unit (ps). A repair runs when setup or hold is
+# under its trigger, which leaves 2 ps for the difference between this
+# extraction and sign-off's. It then repairs setup to 3 ps and hold to the
+# 10 ps of the tree stage.
+set setup_trigger [expr { [info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SETUP_TRIGGER) : 2 }]
+set hold_trigger  [expr { [info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : 2 }]
+set setup_margin  [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3 }]
+set hold_margin   [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10 }]
 set step $::env(ECO_STEP)
 
 namespace eval eco {
@@ -170,7 +173,7 @@ switch -- $step {
     write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
     eco::extract $::env(RESULTS_DIR)/5_4_routed.spef
     lassign [eco::figures routed] setup hold
-    if { $setup < $setup_margin || $hold < $hold_margin } {
+    if { $setup < $setup_trigger || $hold < $hold_trigger } {
       set decision repair
     } else {
       set decision keep
@@ -178,8 +181,8 @@ switch -- $step {
     set out [open $::env(RESULTS_DIR)/5_4_eco.decision w]
     puts $out $decision
     close $out
-    utl::info FLW 972 [format "ECO decision: %s (margins: setup %.1f ps, hold %.1f ps)" \
-      $decision $setup_margin $hold_margin]
+    utl::info FLW 972 [format "ECO decision: %s (triggers: setup %.1f ps, hold %.1f ps)" \
+      $decision $setup_trigger $hold_trigger]
   }
   repair {
     load_design 5_4_routed.odb 5_4_routed.sdc
@@ -232,8 +235,8 @@ switch -- $step {
     set_propagated_clock [all_clocks]
     eco::extract $::env(RESULTS_DIR)/5_5_eco.spef
     lassign [eco::figures "after repair"] setup hold
-    if { $setup < $setup_margin || $hold < $hold_margin } {
-      utl::warn FLW 973 "ECO: the margins are still missed after one repair"
+    if { $setup < $setup_trigger || $hold < $hold_trigger } {
+      utl::warn FLW 973 "ECO: setup or hold is still under its trigger after one repair"
     }
   }
   default {
