@@ -31,7 +31,7 @@ LEGALIZED   ?= 0
 
 .PHONY: model-test model cases bench mutants lanes5 xcheck xcheck-fails early \
         floorplan-check floorplan-check-fails floorplan-check-chains floorplan-check-chains-fails coverage synth floorplan place route \
-        final ci signoff signoff-run floorplan-check-final scan-shift scan-shift-fails slvt slvt-fails slices slices-fails picture
+        final ci signoff signoff-run floorplan-check-final scan-shift scan-shift-fails slvt slvt-fails slices slices-fails picture route-picture
 
 # =============================================================================
 # Model
@@ -268,3 +268,14 @@ picture:
 	  $(PICTURE_DB) build/layout_boxes.txt $(FLOW_RESULTS)/slice_sites.txt
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/layout_picture.py \
 	  build/layout_boxes.txt $(PICTURE) 800
+
+# The routed layout: the signal metals of the final GDS, with the SRAM outlines
+# from the final database
+ROUTE_PICTURE ?= runs/pictures/routed.png
+
+route-picture:
+	@mkdir -p build $(dir $(ROUTE_PICTURE))
+	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_boxes.py \
+	  $(FLOW_RESULTS)/6_final.odb build/route_boxes.txt $(FLOW_RESULTS)/slice_sites.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/gds_picture.py \
+	  $(FLOW_RESULTS)/6_final.gds $(ROUTE_PICTURE) 1200 build/route_boxes.txt
