@@ -50,8 +50,10 @@ r06    83a9546    running [8]_        +0.81     0.0       +7.9    0         n/a 
 .. [8] The full flow from the floorplan, with the SRAM pins on track, the
    finer clock balance and the pin-band strips on M5 to M7 (floorplan to
    clock tree as at 7e8a5db). Setup and hold after the global-route repair.
-   Its detailed route ended its first pass with no DRT-0255 and 50,012
-   violations, and was in its second pass when this table was written.
+   Its first detailed route stopped with a session in its second pass; the
+   route stage then ran again from the same global-route database, repeated
+   the first pass exactly (50,012 violations) and was in its second pass when
+   this table was written (runs/r06).
 
 2 Records
 =========
@@ -63,3 +65,5 @@ r06    83a9546    running [8]_        +0.81     0.0       +7.9    0         n/a 
   first detailed route.
 * ``r05_pin_tracks_clock_balance.rst``: strips over the SRAM pin bands, the cause
   of DRT-0255 (SRAM pins off the M4 tracks), the finer clock balance, and r06.
+* ``r06_route_probes.rst``: r06's detailed route from its global-route database,
+  the sign-off checks run early on that database, and the routed-database ECO.

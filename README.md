@@ -14,12 +14,14 @@ flat in ASAP7 at 1.0625 GHz (941 ps) with six fakeram macros, and is instanced
 The block is **not signed off**. It is placed at the real clock, its scan
 chains are stitched, its clock tree is balanced to 26.6 ps over the clk
 flops at SS (placement parasitics), and global routing has no overflow with
-setup +0.81 ps and hold +7.9 ps after repair (r06). Detailed routing had
-stopped twice at SRAM pins (DRT-0255) because the pins lay 12 or 24 nm off
-the block's M4 tracks; the floorplan now puts them on track, and r06's
-detailed route finished its first pass with no such stop (50,012 violations
-left to its later passes). It had not finished at this commit, so there is
-no GDS and no whole sign-off run yet.
+setup +0.81 ps and hold +7.9 ps after repair (r06). r06's detailed route,
+with the SRAM pins on the M4 tracks, runs past the SRAM pin stops (DRT-0255)
+of the earlier routes, but had not finished at this commit: its first pass
+leaves 50,012 violations and its second pass takes over an hour. There is no
+GDS and no whole sign-off run yet. The sign-off checks that need only a
+netlist, or only cells and the grid, pass on r06's global-route database
+(runs/r06_route_probes.rst), after two fixes to the sign-off configuration
+and one to the flow that those runs called for.
 
 ## Targets and results
 
@@ -31,7 +33,7 @@ Each figure names the run and the commit that made it.
 | Hold at SS and FF | >= 0 | +5.3 ps after the tree (short of the 10 ps repair margin on one scan-in pin), +7.9 ps after global-route repair; no extracted timing yet | r06, 83a9546 |
 | Clock skew over the clk flops | 30 ps at SS | 26.6 ps at SS, 22.3 ps at FF after the tree, placement parasitics (second attempt; 40.5 and 24.1 ps in r04); not yet measured after routing | r06, 83a9546 |
 | Global-route overflow | 0 | 0 after about 15 extra iterations (32.6% usage, 1,025,502 um) | r06, 83a9546 |
-| Detailed routing | no violation | running: its first pass ended with no DRT-0255 and 50,012 violations (r04 and r05a had stopped in it at SRAM pins off the M4 tracks) | r06, 83a9546 |
+| Detailed routing | no violation | running: its first pass ended with no DRT-0255 and 50,012 violations, twice (r04 and r05a had stopped in it at SRAM pins off the M4 tracks); its second pass had not ended | r06, 83a9546 |
 | Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes on the placement netlist | r03, 83b68f9 |
 | Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
 | Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, 2c9eb0b |
@@ -67,12 +69,25 @@ Open, each listed in `signoff/pending`:
   runs/r04 and runs/r05): the pins lay 12 or 24 nm off the block's M4
   tracks. `flow/scripts/place_macros.tcl` now lowers each macro onto the
   tracks, and `flow/scripts/pre_grt.tcl` keeps M5 to M7 off 3 um strips over
-  the SRAM pin bands only (strips over the whole edge walled the macros off,
-  and r04b's incremental route after repair did not end). r06, the full run
-  with these fixes from the floorplan, finished the first pass of its
-  detailed route with no DRT-0255 and 50,012 violations, and was in its
-  second pass at this commit; whether the violations converge to none is
-  not known yet.
+  the SRAM pin bands only. r06, the full run with these fixes, passes the
+  point where the earlier routes stopped. Its first detailed route was
+  stopped with a session in its second pass; the second try repeated the
+  first pass exactly (50,012 violations in 1 h 11 min on ten threads) and
+  was in its second pass at this commit. Whether the violations converge to
+  none, and when, is not known: each of the first passes rips up the whole
+  die and takes over an hour.
+- Early sign-off probes on r06's global-route database (no sign-off: no
+  detailed wires, no fill): drc, structure, equiv, gatesim, grid, crossings
+  and rtl pass; power and IR cannot run without routes. They found that the
+  netlist export stopped on six SRAM clock taps that share their nets' names
+  (the new ECO stage renames the nets), that 137 configuration crossings go
+  by the ring registers' names (now in the qualified entry), and that Yosys
+  rebuilds the MAC lanes' stage registers without names after merging them
+  into S-box ROM ports (listed under `[[retimed]]`, so what they feed rests
+  on random runs in rtl).
+- The ECO stage on the routed database (`flow-eco`) has only run its
+  renaming and timing report, on the global-route database; its extraction
+  and repair need a routed database.
 - The clock skew target of 30 ps is met after the tree with placement
   parasitics only (26.6 ps at SS in r06, the second attempt); routed
   parasitics may move it. The first attempt, with whole delay buffers, gave
@@ -93,7 +108,10 @@ The RTL (rtl/), the testbench (tb/) and design.json are frozen as of commit
 branches (sign-off coverage check). The two branches not reached are the
 `test_mode` arm of the reset synchronizer's bypass, which no functional run
 sets, and the saturation of the byte count in `ckc_ring`, which only a
-ring frame of five bytes or more reaches. No run of the flow since has called for an RTL change. From here
+ring frame of five bytes or more reaches. No run of the flow since has called for an RTL change: the MAC stage
+registers that synthesis rebuilds without names (runs/r06_route_probes.rst,
+section 4) are listed in the sign-off configuration, since keeping them as
+separate registers in the RTL did not keep their names. From here
 on, an RTL change needs a reason from a report, a review or a failing test,
 and the reason is recorded with the change.
 
@@ -110,9 +128,10 @@ the floorplan check, each check of the project's own also on a bad input. It
 takes about 20 minutes from an empty build folder, most of it in synthesis
 and the mutants. Other targets: `make model` (Murphi models, outside CI),
 `make synth`, `make floorplan`, `make place`, `make route`, `make final`,
-`make picture`, `make xcheck`, `make scan-shift`, `make slvt`, `make slices`,
+`make picture`, `make route-picture`, `make xcheck`, `make scan-shift`, `make slvt`, `make slices`,
 `make flow-skew`, and `make signoff`, which rebuilds the block from an empty
-build folder to GDS on ten threads, runs the whole sign-off and every check of
+build folder to GDS on ten threads (with the timing ECO on the routed
+database, `make flow-eco`, before the finishing stage), runs the whole sign-off and every check of
 the project's own (listed in the Makefile above `SIGNOFF_STEPS`). The block
 is flat, so no flat-timing script across a hierarchy applies.
 
