@@ -118,22 +118,36 @@ The finishing stage now reads the result of a new stage, ``flow-eco``
    extraction drops the router's patches from the database in memory. It
    times both corners and decides: repair when setup or hold is under 2 ps,
    else keep.
-2. ``repair`` (only when needed) reads the routed database again with that
-   extraction, removes the fill, repairs setup to 3 ps and hold to 10 ps,
-   legalizes the new and resized cells with every other cell locked, removes
-   the wires of the nets whose pins changed or moved, routes them again
-   incrementally, repairs antennas and puts the fill back.
+2. ``repair`` (only when needed) reads the routed database again, removes
+   the fill, runs the flow's global route again with its own settings (the
+   resizer needs the router's state for the nets it changes, which a
+   database read from disk lacks), repairs setup to 3 ps and hold to 10 ps
+   on global-route parasitics, legalizes the new and resized cells with
+   every other cell locked, removes the wires of the nets whose pins changed
+   or moved, routes again (the router keeps every other wire), repairs
+   antennas and puts the fill back.
 3. ``report`` extracts the result and logs its slacks.
 
 The renaming and the timing report ran on the global-route database, the
 report with placement parasitics (setup +5.8 ps at SS, hold +7.4 ps at FF),
-since that database has nothing to extract. Neither the extraction nor the
-repair step has run yet: both need a routed database.
+since that database has nothing to extract.
+
+The repair step was tried whole on the platform's small ``gcd`` example,
+routed by the stock flow in a scratch folder and forced to repair (hold
+margin 40 ps). Its first two forms failed there and were changed: with the
+incremental global route started on a database read from disk, the resizer
+could not build a route for a changed net (RSZ-0074), and without it the
+router's change tracking crashed on the first pin swap. With the global
+route run again first, the step inserted 21 hold buffers and swapped pins
+on three cells, routed the 48 changed nets again (65, 12, 1 and then no
+violations), and its extracted hold went from +28.6 ps to +46.9 ps. gcd's
+setup, 243 ps short at its stock clock, was beyond its repair. On this
+block the step has not run: it needs a routed database.
 
 6 Not checked
 =============
 
 No detailed route has finished, so there is still no GDS, no extracted
 timing and no run of the routing, antenna, LVS, timing, power or IR checks.
-The DRC probe saw no signal wires and no fill. The ECO's repair step is
-untried.
+The DRC probe saw no signal wires and no fill. The ECO's extraction and
+repair have not run on this block.

@@ -8,15 +8,17 @@
 #   judge   reads the routed database (5_4_routed.odb, a copy of the route
 #           stage's result), renames the nets that share a cell's name and
 #           writes it as 5_5_eco.odb. It then extracts it, times both
-#           corners and writes 5_4_eco.decision: "keep" when setup and hold
-#           are at or above their triggers, else "repair". The extraction is written
-#           to 5_4_routed.spef.
-#   repair  reads the routed database again, with 5_4_routed.spef, renames
-#           the same nets, removes
-#           the fill, repairs setup and then hold, legalizes the new and
-#           resized cells with every other cell locked, removes the wires of
-#           each net whose pins changed or moved, routes those nets again
-#           incrementally, puts the fill back and writes 5_5_eco.odb.
+#           corners and writes 5_4_eco.decision: "keep" when setup and
+#           hold are at or above their triggers, else "repair". The
+#           extraction is kept as 5_4_routed.spef.
+#   repair  reads the routed database again, renames the same nets, removes
+#           the fill, runs the flow's global route again (the resizer needs
+#           the router's state, which a database read from disk lacks),
+#           repairs setup to 3 ps and hold to 10 ps on global-route
+#           parasitics, legalizes the new and resized cells with every other
+#           cell locked, removes the wires of each net whose pins changed or
+#           moved, routes again (the router keeps every other wire), repairs
+#           antennas, puts the fill back and writes 5_5_eco.odb.
 #   report  extracts 5_5_eco.odb and reports its slacks.
 #
 # Extraction drops the router's patches from the database in memory, so no
@@ -188,11 +190,27 @@ switch -- $step {
     load_design 5_4_routed.odb 5_4_routed.sdc
     set_propagated_clock [all_clocks]
     eco::rename_clashing_nets
-    read_spef $::env(RESULTS_DIR)/5_4_routed.spef
     set before [eco::snapshot]
 
+    # As in the flow's global route: the cells that repair may not use and
+    # the detailed placement's padding
+    if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+      set_dont_use $::env(DONT_USE_CELLS)
+    }
+    set_placement_padding -global \
+      -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
     remove_fillers
+
+    # The resizer needs the global router's state for the nets it changes,
+    # and a database loaded from disk has none: the flow's global route runs
+    # again, with its own settings, and then follows every change. Repair
+    # reads global-route parasitics, as in the flow's global-route stage.
+    source_step_tcl PRE GLOBAL_ROUTE
+    pin_access
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
     global_route -start_incremental
+    estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
     repair_timing -hold -hold_margin $hold_margin
 
@@ -204,6 +222,7 @@ switch -- $step {
       $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    global_route -end_incremental
 
     set nets [eco::changed_nets $before]
     utl::info FLW 971 "ECO: [llength $nets] nets to route again"
@@ -216,7 +235,6 @@ switch -- $step {
         }
       }
     }
-    global_route -end_incremental
     detailed_route {*}[eco::route_args]
     if { [repair_antennas] } {
       detailed_route {*}[eco::route_args]
