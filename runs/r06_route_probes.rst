@@ -25,10 +25,19 @@ at the peak.
    [INFO DRT-0199]   Number of violations = 50012.
    [INFO DRT-0267] cpu time = 10:36:52, elapsed time = 01:10:59, memory = 27917.77 (MB), peak = 30411.59 (MB)
 
-The second pass is slower than the first: it had reached 40% of its work
-(40,327 violations so far) after 37 minutes. Both passes rip up and route the
-whole die; only the later ones work where violations are. The route had not
-finished when this record was committed. Its progress is in section 5.
+The second pass took longer than the first and left a third of the
+violations; the third removed few:
+
+=====  ==========  ==========  ====================
+Pass   Time        Violations  Peak memory
+=====  ==========  ==========  ====================
+1st    1 h 11 min  50,012      30.4 GB
+2nd    1 h 46 min  16,234      34.1 GB
+3rd    running     15,133 at 60% of its work, after 42 minutes
+=====  ==========  ==========  ====================
+
+The route had not finished when this record was committed; whether and
+when its violations reach none is not known.
 
 2 Sign-off probes on the global-route database
 ==============================================
@@ -144,7 +153,41 @@ violations), and its extracted hold went from +28.6 ps to +46.9 ps. gcd's
 setup, 243 ps short at its stock clock, was beyond its repair. On this
 block the step has not run: it needs a routed database.
 
-6 Not checked
+6 Where the hold buffers are
+============================
+
+r06's global-route database holds 13,435 hold buffers. Counted in 10 um bins,
+4,211 of them sit in the bottom 10 um of the core, under the south edge's
+ports: 1,687 between an rd_ port and its input buffer, 1,754 between an
+input buffer and the first flop, and 769 on scan-in pins. The same bins are
+84% to 86% full, against about 65% in the middle of the core.
+
+One such path at FF, with placement parasitics (``report_checks -path_delay
+min -through rd_data[100]``):
+
+.. code-block:: text
+
+   258.8   u_input.gen_entry[3].gen_slice[0].slice[13]/CLK   input delay reference, early
+     0.0   input external delay
+   348.2   u_input.gen_sample_slice[1].slice[36]/D           after six hold buffers
+   302.2   u_input.gen_sample_slice[1].slice[36]/CLK         capture, late
+   314.3   data required time (+8.0 uncertainty, +4.1 hold time)
+    33.9   slack
+
+The input delay counts from the mean arrival at the registers, as the
+specification's port budgets do, but the reference pin's arrival takes the
+early derate and the capturing flop's the late one (5% each on about 300 ps
+of tree), and the two flops lie at different ends of the spread: the capture
+clock comes 43 ps after the reference. Without hold buffers the data would
+arrive at about 275 ps, 39 ps before it is required; with the flow's 10 ps
+repair margin that is four BUFx2 at about 12 ps each at FF. Repair, which
+ran at placement and global-route parasitics, left about five on each of the
+roughly 700 input bits (3,441 buffers), six on this one. The platform's don't-use list bars the kit's HB delay
+cells along with every other ``*xp*`` cell; freeing them for hold repair
+would give more delay a cell (their delay at FF has not been measured here). That is for the
+next full run: changing the flow now would restart the route.
+
+7 Not checked
 =============
 
 No detailed route has finished, so there is still no GDS, no extracted
