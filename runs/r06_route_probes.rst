@@ -184,7 +184,10 @@ repair margin that is four BUFx2 at about 12 ps each at FF. Repair, which
 ran at placement and global-route parasitics, left about five on each of the
 roughly 700 input bits (3,441 buffers), six on this one. The platform's don't-use list bars the kit's HB delay
 cells along with every other ``*xp*`` cell; freeing them for hold repair
-would give more delay a cell (their delay at FF has not been measured here). That is for the
+would give more delay a cell. In the LVT FF libraries, with a 1 fF load and
+a 10 ps input slew, HB4xp67 takes 32.9 ps for an area of 0.102 um2, and
+BUFx2 11.5 ps for 0.073 um2 (HB1 to HB3: 13.5, 19.4 and 25.8 ps), so a
+50 ps fix would take two cells instead of four or five. That is for the
 next full run: changing the flow now would restart the route.
 
 7 Not checked
