@@ -212,14 +212,23 @@ switch -- $step {
     global_route -start_incremental
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    # Hold may use the HB delay cells, as after the clock tree (post_cts.tcl).
+    set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
 
     # Cells that kept their masters keep their places; repair's new and
-    # resized cells are legalized around them.
+    # resized cells are legalized around them. Where that finds no room, the
+    # legalizer may move other cells too, whose nets are then routed again.
     set locked [eco::lock_unchanged $before]
-    detailed_placement
+    set failed [catch { detailed_placement } message]
     foreach inst $locked {
       $inst setPlacementStatus PLACED
+    }
+    if { $failed } {
+      utl::warn FLW 978 "ECO: no room around the locked cells ($message); legalizing with every cell free"
+      detailed_placement
     }
     check_placement -verbose
     global_route -end_incremental

@@ -486,6 +486,15 @@ report_spread [measure_groups] "clk with the SRAMs placed"
 # Repair
 # =============================================================================
 
-repair_timing_helper
+# Setup first, with the flow's cells. Hold then may also use the kit's HB
+# delay cells, which the platform's don't-use list bars with every other
+# *xp* cell: HB4xp67 gives 32.9 ps at FF where BUFx2 gives 11.5 ps, for 1.4
+# times the area, so each hold fix needs about half the cells (runs/r06,
+# section 6).
+repair_timing_helper -setup
+set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
