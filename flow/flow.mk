@@ -57,7 +57,7 @@ FLOW_PLACE_INPUTS   = $(FLOW_STAMPS)/place-gp flow/scripts/release_blockages.tcl
 FLOW_SCAN_INPUTS    = $(FLOW_STAMPS)/place flow/scripts/scan_stitch.tcl
 FLOW_CTS_INPUTS     = $(FLOW_STAMPS)/scan flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 FLOW_GRT_INPUTS     = $(FLOW_STAMPS)/cts flow/scripts/pre_grt.tcl
-FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/grt
+FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/grt flow/scripts/route_chunk.tcl flow/scripts/route_chunks.sh
 FLOW_ECO_INPUTS     = $(FLOW_STAMPS)/route flow/scripts/eco.tcl
 FLOW_FINISH_INPUTS  = $(FLOW_STAMPS)/eco
 
@@ -144,9 +144,23 @@ flow-grt: flow-cts
 	$(call flow-stage,grt,$(FLOW_GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,Finishing,\
 	  $(FLOW_ORFS_LATE) do-5_1_grt)
 
+# Detailed routing runs in chunks that each write a database, so that a route
+# stopped with the machine goes on from its last chunk (route_chunks.sh). The
+# first chunk holds the router's first two passes over the whole die (about
+# three hours in r06); each later one restarts the router's schedule and runs
+# iterations 0 to 20 on the wires that it is given. The chunk settings are
+# part of the stage's hash.
+FLOW_ROUTE_CHUNKS     := 6
+FLOW_ROUTE_FIRST_ITER := 1
+FLOW_ROUTE_NEXT_ITER  := 20
+FLOW_ARGS_route       += ROUTE_CHUNKS=$(FLOW_ROUTE_CHUNKS) ROUTE_FIRST=$(FLOW_ROUTE_FIRST_ITER) \
+                         ROUTE_NEXT=$(FLOW_ROUTE_NEXT_ITER)
+
 flow-route: flow-grt
 	$(call flow-stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,Finishing,\
-	  $(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  bash flow/scripts/route_chunks.sh $$hash $(FLOW_RESULTS) $(FLOW_ROUTE_CHUNKS) \
+	    $(FLOW_ROUTE_FIRST_ITER) $(FLOW_ROUTE_NEXT_ITER) $(FLOW_ORFS_LATE) && \
+	  $(FLOW_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The timing ECO reads a copy of the routed database, 5_4_routed.odb, taken
 # whenever the route stage has a new result. eco.tcl renames the nets that
