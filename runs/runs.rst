@@ -25,7 +25,8 @@ r04    a125abf    detailed route [4]_ +0.1      0.0       -0.035  0         n/a 
 r04b   588f11d    global route [5]_   -12.0     -0.012    +3.0    0         n/a    n/a         n/a
 r05a   b9ec9e3    detailed route [6]_ +0.23     0.0       +10.0   0         n/a    n/a         n/a
 r05b   7e8a5db    clock tree [7]_     +0.74     0.0       +10.0   n/a       n/a    n/a         n/a
-r06    83a9546    running [8]_        +0.81     0.0       +7.9    0         n/a    87,804 [3]_ n/a
+r06    83a9546    detailed route [8]_ +0.81     0.0       +7.9    0         n/a    87,804 [3]_ n/a
+r07    c7045c8    global route [9]_   +0.70     0.0       +7.6    0         n/a    82,833 [3]_ n/a
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -52,8 +53,11 @@ r06    83a9546    running [8]_        +0.81     0.0       +7.9    0         n/a 
    clock tree as at 7e8a5db). Setup and hold after the global-route repair.
    Its first detailed route stopped with a session in its second pass; the
    route stage then ran again from the same global-route database, repeated
-   the first pass exactly (50,012 violations) and was in its second pass when
-   this table was written (runs/r06).
+   the first pass exactly (50,012 violations), left 16,234 after the second
+   and was stopped in its third, at about 15,000, for r07 (runs/r06).
+.. [9] r06's stitched placement with the HB delay cells freed for hold repair
+   after the tree: 7,916 hold cells instead of 12,887, hold +10.0 ps after
+   the tree. Figures after the global-route repair (runs/r07).
 
 2 Records
 =========
@@ -67,3 +71,5 @@ r06    83a9546    running [8]_        +0.81     0.0       +7.9    0         n/a 
   of DRT-0255 (SRAM pins off the M4 tracks), the finer clock balance, and r06.
 * ``r06_route_probes.rst``: r06's detailed route from its global-route database,
   the sign-off checks run early on that database, and the routed-database ECO.
+* ``r07_hold_cells.rst``: the tree and global route again with HB delay cells for
+  hold repair, and the detailed route in chunks.

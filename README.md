@@ -9,19 +9,23 @@ hypothesis per pass, and returned corrected or poisoned. The block is hardened
 flat in ASAP7 at 1.0625 GHz (941 ps) with six fakeram macros, and is instanced
 24 times in the memory controller.
 
-![Globally routed layout, run r06](runs/pictures/r06_grt.png)
+![Globally routed layout, run r07](runs/pictures/r07_grt.png)
 
 The block is **not signed off**. It is placed at the real clock, its scan
 chains are stitched, its clock tree is balanced to 26.6 ps over the clk
 flops at SS (placement parasitics), and global routing has no overflow with
-setup +0.81 ps and hold +7.9 ps after repair (r06). r06's detailed route,
-with the SRAM pins on the M4 tracks, runs past the SRAM pin stops (DRT-0255)
-of the earlier routes, but had not finished at this commit: its first pass
-leaves 50,012 violations and its second pass takes over an hour. There is no
-GDS and no whole sign-off run yet. The sign-off checks that need only a
-netlist, or only cells and the grid, pass on r06's global-route database
-(runs/r06_route_probes.rst), after two fixes to the sign-off configuration
-and one to the flow that those runs called for.
+setup +0.70 ps and hold +7.6 ps after repair (r07). No detailed route has
+finished. r06's, with the SRAM pins on the M4 tracks, ran past the SRAM pin
+stops (DRT-0255) of the earlier routes but took 1 h 11 min and 1 h 46 min
+for its first two passes (50,012 and 16,234 violations) and was stopped in
+its third. r07 rebuilt the tree with the kit's HB delay cells for hold
+repair (7,916 hold cells instead of 12,887, 82,833 instances after the tree),
+and its route stage now runs in chunks that each save a database; it had not
+been routed at this commit. There is no GDS and no whole sign-off run yet.
+The sign-off checks that need only a netlist, or only cells and the grid,
+pass on r06's global-route database (runs/r06_route_probes.rst), after two
+fixes to the sign-off configuration and one to the flow that those runs
+called for.
 
 ## Targets and results
 
@@ -29,18 +33,18 @@ Each figure names the run and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, WNS >= 0 | +0.17 ps after the tree, +0.81 ps after global-route repair; no extracted timing yet | r06, 83a9546 |
-| Hold at SS and FF | >= 0 | +5.3 ps after the tree (short of the 10 ps repair margin on one scan-in pin), +7.9 ps after global-route repair; no extracted timing yet | r06, 83a9546 |
-| Clock skew over the clk flops | 30 ps at SS | 26.6 ps at SS, 22.3 ps at FF after the tree, placement parasitics (second attempt; 40.5 and 24.1 ps in r04); not yet measured after routing | r06, 83a9546 |
-| Global-route overflow | 0 | 0 after about 15 extra iterations (32.6% usage, 1,025,502 um) | r06, 83a9546 |
-| Detailed routing | no violation | running: its first pass ended with no DRT-0255 and 50,012 violations, twice (r04 and r05a had stopped in it at SRAM pins off the M4 tracks); its second pass had not ended | r06, 83a9546 |
+| Core clock at SS, setup | 941 ps, WNS >= 0 | +0.17 ps after the tree, +0.70 ps after global-route repair; no extracted timing yet | r07, c7045c8 |
+| Hold at SS and FF | >= 0 | +10.0 ps after the tree, +7.6 ps after global-route repair (short of the 10 ps repair margin on one scan-in pin); no extracted timing yet | r07, c7045c8 |
+| Clock skew over the clk flops | 30 ps at SS | 26.6 ps at SS, 22.3 ps at FF after the tree, placement parasitics (second attempt; 40.5 and 24.1 ps in r04); r07 builds the same tree; not yet measured after routing | r06, 83a9546 |
+| Global-route overflow | 0 | 0 after about 11 extra iterations (31.6% usage, 994,048 um) | r07, c7045c8 |
+| Detailed routing | no violation | not finished: r06's first pass ended with no DRT-0255 and 50,012 violations (twice), its second with 16,234, and it was stopped in its third; r07's chunked route has not run | r06, 83a9546 |
 | Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes on the placement netlist | r03, 83b68f9 |
 | Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
 | Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, 2c9eb0b |
 | Clean or hinted latency | <= 16 cycles | 14 | sign-off bench, 2c9eb0b |
 | Coverage, lines and branches | >= 90% each | 100% and 99.2% | sign-off coverage, 2c9eb0b |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, 2c9eb0b |
-| Placed instances | about 48,000 (ceiling 96,000) | 87,804 after the tree (70,568 in the stitched placement, taps included), 12,887 of them hold buffers | r06, 83a9546 |
+| Placed instances | about 48,000 (ceiling 96,000) | 82,833 after the tree, 7,916 of them HB4xp67 hold cells (r06: 87,804 and 12,887 BUFx2); 70,568 in the stitched placement, taps included | r07, c7045c8 |
 | Synthesized cells, LANES 4 / 5 | nearest 48,000 | 62,681 / 66,491, so LANES = 4 | r01, 58887e8 |
 | Starting utilization | 52% | 51.8% | r02, b48af36 |
 | Outline | 2:1, long edge south | 265.68 x 133.92 um die | r02, b48af36 |
@@ -69,13 +73,14 @@ Open, each listed in `signoff/pending`:
   runs/r04 and runs/r05): the pins lay 12 or 24 nm off the block's M4
   tracks. `flow/scripts/place_macros.tcl` now lowers each macro onto the
   tracks, and `flow/scripts/pre_grt.tcl` keeps M5 to M7 off 3 um strips over
-  the SRAM pin bands only. r06, the full run with these fixes, passes the
-  point where the earlier routes stopped. Its first detailed route was
-  stopped with a session in its second pass; the second try repeated the
-  first pass exactly (50,012 violations in 1 h 11 min on ten threads) and
-  was in its second pass at this commit. Whether the violations converge to
-  none, and when, is not known: each of the first passes rips up the whole
-  die and takes over an hour.
+  the SRAM pin bands only. r06, the full run with these fixes, passed the
+  point where the earlier routes stopped, but its passes were long (1 h 11
+  min, then 1 h 46 min, leaving 16,234 violations), a session's end stopped
+  its first try with nothing written, and its second try was stopped in its
+  third pass for r07 (runs/r06_route_probes.rst, runs/r07_hold_cells.rst).
+  The route stage now runs in chunks that each write a database and resume
+  after a stop; how long the later chunks take on this block, and whether
+  the violations converge to none, is not known yet.
 - Early sign-off probes on r06's global-route database (no sign-off: no
   detailed wires, no fill): drc, structure, equiv, gatesim, grid, crossings
   and rtl pass; power and IR cannot run without routes. They found that the
@@ -85,21 +90,24 @@ Open, each listed in `signoff/pending`:
   rebuilds the MAC lanes' stage registers without names after merging them
   into S-box ROM ports (listed under `[[retimed]]`, so what they feed rests
   on random runs in rtl).
-- The ECO stage on the routed database (`flow-eco`) has only run its
-  renaming and timing report, on the global-route database; its extraction
-  and repair need a routed database.
+- The ECO stage on the routed database (`flow-eco`) has run on this block
+  only its renaming and timing report, on the global-route database. Its
+  repair step ran whole on the platform's gcd example (runs/r06, section 5);
+  on this block its extraction and repair wait for a routed database.
 - The clock skew target of 30 ps is met after the tree with placement
-  parasitics only (26.6 ps at SS in r06, the second attempt); routed
-  parasitics may move it. The first attempt, with whole delay buffers, gave
-  40.5 ps.
+  parasitics only (26.6 ps at SS in r06, the second attempt; r07 builds the
+  same tree); routed parasitics may move it. The first attempt, with whole
+  delay buffers, gave 40.5 ps.
 - Three mutants survive that no test can reach (listed in
   doc/specification.rst, section 17): a division step used only to rebuild
   the check symbol, which feeds no output, the `configured` term of the flag,
   which is implied by `enable`, and a snapshot arming bit that only a reset
   shorter than the 40 ns minimum could expose.
 - The design is above the planned size: 62,681 synthesized cells against
-  about 48,000, and 87,804 instances after the tree (r06), 12,887 of them
-  hold buffers that the scan-in paths and SRAM inputs need.
+  about 48,000, and 82,833 instances after the tree (r07), 7,916 of them
+  HB4xp67 hold cells that the scan-in paths, the SRAM inputs and the input
+  ports need (runs/r06_route_probes.rst, section 6). r06 had 12,887 BUFx2
+  there.
 
 ## RTL freeze
 
