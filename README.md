@@ -60,7 +60,10 @@ rules, the full RTL at LANES 4 and 5 (frozen, see below), the testbench (ten
 runs, all passing, coverage above its bars), constraints for modes func and
 shift, the sign-off configuration, the flow through global routing with a
 scripted floorplan, pin order, macro placement, power grid, slice placement,
-scan stitching by location and a clock tree balanced by script, and the
+scan stitching by location, a clock tree balanced by script and hold repair
+with the kit's delay cells, the scripts for the later stages (a detailed
+route in chunks that resume after a stop, and a timing ECO on the routed
+database, both tried on the platform's gcd example only), and the
 project's own checks (floorplan and chains, four-state reset check, scan
 shift simulation, SLVT share, slice measure), each seen to fail on a bad
 input.
