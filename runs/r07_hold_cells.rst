@@ -93,8 +93,24 @@ of iterations 0 and 1 left the violations where they were, one of 0 to 7
 cleared them, and a second call resumed from the saved chunk. How long a
 later chunk takes on this block is not known yet.
 
-r07's detailed route has not run: its first chunk alone, at r06's pace, needs
-about three hours, more than was left before this landing.
+r07's first chunk started from its global-route database (``make
+flow-route`` at 394176a) and was in its second pass when this record was
+committed; the landing stops it before the chunk writes its database. Its
+first pass took 1 h 00 min on ten threads (r06: 1 h 04 min to 1 h 11 min),
+left 42,689 violations (r06: 50,012) and 860,816 um of wire (r06: 893,780),
+at a peak of 28.3 GB. Most violations are on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0      0    743      0    653      0
+   EOL                  0      0   1969      0    715      0    649      0     92
+   Metal Spacing      123      0   1138      0   2173      0   1729      0    327
+   Recheck             37      0   4211      0   2628      0    975      0    305
+   Short                0      2   4200    221   1308     38   2160     80    253
+   eolKeepOut           0      0   9537      0   2440      0   3128      0    474
+
+The second pass had 33,191 violations at 40% of its work after 34 minutes.
 
 5 Not checked
 =============

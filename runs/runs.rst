@@ -57,7 +57,8 @@ r07    c7045c8    global route [9]_   +0.70     0.0       +7.6    0         n/a 
    and was stopped in its third, at about 15,000, for r07 (runs/r06).
 .. [9] r06's stitched placement with the HB delay cells freed for hold repair
    after the tree: 7,916 hold cells instead of 12,887, hold +10.0 ps after
-   the tree. Figures after the global-route repair (runs/r07).
+   the tree. Figures after the global-route repair; its chunked detailed
+   route left 42,689 violations after its first pass (runs/r07).
 
 2 Records
 =========
