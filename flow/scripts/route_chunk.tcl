@@ -5,10 +5,32 @@
 #
 # Detailed routing of this block takes longer than the machine is sure to
 # stay up, so the route stage runs in chunks, each of which writes its
-# database (route_chunks.sh). A chunk reads the global-route database or the
-# last chunk's, whose wires the router keeps, and runs the router's
-# iterations 0 to ROUTE_CHUNK_ITERS. It writes ROUTE_CHUNK_OUT and, beside it,
-# the number of violations left (.violations).
+# database (route_chunks.sh).
+#
+# The first chunk reads the global-route database and runs the router's own
+# schedule, iterations 0 to ROUTE_CHUNK_ITERS.
+#
+# A later chunk reads the last chunk's database, whose wires the router
+# keeps. The router cannot start its schedule part-way, and starting it
+# again at iteration 0 rips up and reroutes every net, so a later chunk runs
+# single router steps instead (detailed_route -single_step_dr, then
+# drt::step_dr and drt::step_end). Its first step is in the router's
+# incremental mode (ripup mode 3): it keeps the wires it is given and checks
+# them, which gives the violations that the later steps work on. Every later
+# step rips up only the nets at a violation (ripup mode 0), on windows of
+# seven routing cells whose offset moves by one each step, with the maze
+# search limited to 8 rounds. The costs of a violation and of a marker start
+# at 8 and 32 and double every seven steps, counted over all later chunks
+# (ROUTE_CHUNK_STEP0 is the count before this chunk), so that a violation
+# that survives a window offset cycle costs more. These settings follow the
+# pattern of the router's own later iterations; they are this flow's, since
+# the router does not publish its schedule. The chunk stops when no
+# violation is left, at ROUTE_CHUNK_MAX_STEPS steps, or at the first step
+# that ends after ROUTE_CHUNK_MINUTES, so that each chunk writes its
+# database within about that time.
+#
+# Each chunk writes ROUTE_CHUNK_OUT and, beside it, the number of violations
+# left (.violations) and the number of single steps run so far (.steps).
 #
 # With ROUTE_CHUNK_END set, it instead ends the stage as the flow's own
 # detailed-route step does: antenna repair with routing after each round,
@@ -23,14 +45,47 @@ set route_args [list \
   -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1]
 
-if { ![info exists ::env(ROUTE_CHUNK_END)] } {
+proc write_chunk_file { suffix value } {
+  set out [open $::env(RESULTS_DIR)/$::env(ROUTE_CHUNK_OUT).$suffix w]
+  puts $out $value
+  close $out
+}
+
+if { ![info exists ::env(ROUTE_CHUNK_END)] && $::env(ROUTE_CHUNK_STEP0) eq "first" } {
   detailed_route {*}$route_args -droute_end_iter $::env(ROUTE_CHUNK_ITERS)
   set left [detailed_route_num_drvs]
   utl::info FLW 981 "Route chunk: $left violations left after iterations 0 to $::env(ROUTE_CHUNK_ITERS)"
   orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_CHUNK_OUT)
-  set out [open $::env(RESULTS_DIR)/$::env(ROUTE_CHUNK_OUT).violations w]
-  puts $out $left
-  close $out
+  write_chunk_file steps 0
+  write_chunk_file violations $left
+} elseif { ![info exists ::env(ROUTE_CHUNK_END)] } {
+  set step0 $::env(ROUTE_CHUNK_STEP0)
+  set start [clock seconds]
+  set budget [expr {60 * $::env(ROUTE_CHUNK_MINUTES)}]
+  detailed_route {*}$route_args -single_step_dr
+  set t [clock seconds]
+  drt::step_dr 7 0 8 8 32 8 0.95 3 false
+  set left [detailed_route_num_drvs]
+  utl::info FLW 984 "Route chunk: check step, $left violations, [expr {[clock seconds] - $t}] s"
+  set steps 0
+  while { $left > 0 && $steps < $::env(ROUTE_CHUNK_MAX_STEPS) \
+            && [clock seconds] - $start < $budget } {
+    set k [expr {$step0 + $steps}]
+    set scale [expr {1 << min($k / 7, 5)}]
+    set offset [expr {-($k % 7)}]
+    set t [clock seconds]
+    drt::step_dr 7 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] 8 0.95 0 false
+    incr steps
+    set left [detailed_route_num_drvs]
+    utl::info FLW 985 "Route chunk: step [expr {$k + 1}] (offset $offset, cost x$scale),\
+      $left violations, [expr {[clock seconds] - $t}] s"
+  }
+  drt::step_end
+  set left [detailed_route_num_drvs]
+  utl::info FLW 981 "Route chunk: $left violations left after [expr {$step0 + $steps}] single steps"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_CHUNK_OUT)
+  write_chunk_file steps [expr {$step0 + $steps}]
+  write_chunk_file violations $left
 } else {
   set rounds 0
   while { $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas] } {

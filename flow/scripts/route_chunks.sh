@@ -3,16 +3,17 @@
 # route_chunks.sh
 # The detailed route in chunks that each write a database
 # -----------------------------------------------------------------------------
-# Run as: route_chunks.sh HASH RESULTS CHUNKS FIRST NEXT ORFS-COMMAND...
+# Run as: route_chunks.sh HASH RESULTS CHUNKS FIRST MINUTES STEPS ORFS-COMMAND...
 #
 # HASH is the route stage's input hash, RESULTS its results folder, CHUNKS
 # the most chunks to run, FIRST the router's last iteration in the first
-# chunk (it runs iterations 0 to FIRST), NEXT the same for each later chunk,
-# and the rest the ORFS make command that runs a script. A later chunk starts
-# the router's schedule again at iteration 0 on the wires it is given; with
-# only iterations 0 and 1 such chunks left the violations where they were on
-# the platform's gcd example, and with 0 to 3 they cleared them, so NEXT must
-# reach past the first few iterations.
+# chunk (it runs the router's schedule, iterations 0 to FIRST), MINUTES the
+# time after which a later chunk ends with its current step, STEPS the most
+# single router steps in a later chunk, and the rest the ORFS make command
+# that runs a script. route_chunk.tcl says what a later chunk's steps are.
+# Starting the router's schedule again in a later chunk, as this stage first
+# did, reroutes every net at iteration 0: on the platform's gcd example such
+# chunks of iterations 0 and 1 left the violations where they were.
 #
 # route_chunks.state holds the hash and the last chunk written. A run with
 # the same hash goes on from that chunk, so that a stopped route resumes
@@ -21,8 +22,8 @@
 # then ends with antenna repair (route_chunk.tcl with ROUTE_CHUNK_END).
 
 set -o pipefail
-hash=$1 results=$2 chunks=$3 first=$4 later=$5
-shift 5
+hash=$1 results=$2 chunks=$3 first=$4 minutes=$5 steps=$6
+shift 6
 state=$results/route_chunks.state
 script=$(dirname "$0")/route_chunk.tcl
 
@@ -40,11 +41,17 @@ while [ "$last" -lt "$chunks" ]; do
     break
   fi
   next=$((last + 1))
-  iters=$([ "$last" -eq 0 ] && echo "$first" || echo "$later")
-  rm -f "$results/5_2_chunk_$next.odb" "$results/5_2_chunk_$next.odb.violations"
+  if [ "$last" -eq 0 ]; then
+    step0=first
+  else
+    step0=$(cat "$results/5_2_chunk_$last.odb.steps") || exit 1
+  fi
+  rm -f "$results/5_2_chunk_$next.odb" "$results/5_2_chunk_$next.odb.violations" \
+    "$results/5_2_chunk_$next.odb.steps"
   "$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_2_chunk_$next \
-    ROUTE_CHUNK_IN="$input" ROUTE_CHUNK_OUT=5_2_chunk_$next.odb ROUTE_CHUNK_ITERS="$iters" || exit 1
-  test -f "$results/5_2_chunk_$next.odb.violations" || { echo "route_chunks: chunk $next wrote no result"; exit 1; }
+    ROUTE_CHUNK_IN="$input" ROUTE_CHUNK_OUT=5_2_chunk_$next.odb ROUTE_CHUNK_ITERS="$first" \
+    ROUTE_CHUNK_STEP0="$step0" ROUTE_CHUNK_MINUTES="$minutes" ROUTE_CHUNK_MAX_STEPS="$steps" || exit 1
+  test -f "$results/5_2_chunk_$next.odb.violations" -a -f "$results/5_2_chunk_$next.odb.steps" || { echo "route_chunks: chunk $next wrote no result"; exit 1; }
   printf '%s\n%s\n' "$hash" "$next" > "$state"
   echo "route_chunks: chunk $next left $(cat "$results/5_2_chunk_$next.odb.violations") violations"
   last=$next
