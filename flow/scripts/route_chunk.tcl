@@ -25,9 +25,12 @@
 # that survives a window offset cycle costs more. These settings follow the
 # pattern of the router's own later iterations; they are this flow's, since
 # the router does not publish its schedule. The chunk stops when no
-# violation is left, at ROUTE_CHUNK_MAX_STEPS steps, or at the first step
-# that ends after ROUTE_CHUNK_MINUTES, so that each chunk writes its
-# database within about that time.
+# violation is left, at ROUTE_CHUNK_MAX_STEPS steps, or when
+# ROUTE_CHUNK_MINUTES have passed since the check step ended (a step that has
+# started runs to its end). The time is counted
+# from the check step's end because on this block the check step alone
+# takes over an hour (r07); counted from the chunk's start, a chunk ran no
+# step after it.
 #
 # Each chunk writes ROUTE_CHUNK_OUT and, beside it, the number of violations
 # left (.violations) and the number of single steps run so far (.steps).
@@ -60,13 +63,13 @@ if { ![info exists ::env(ROUTE_CHUNK_END)] && $::env(ROUTE_CHUNK_STEP0) eq "firs
   write_chunk_file violations $left
 } elseif { ![info exists ::env(ROUTE_CHUNK_END)] } {
   set step0 $::env(ROUTE_CHUNK_STEP0)
-  set start [clock seconds]
   set budget [expr {60 * $::env(ROUTE_CHUNK_MINUTES)}]
   detailed_route {*}$route_args -single_step_dr
   set t [clock seconds]
   drt::step_dr 7 0 8 8 32 8 0.95 3 false
   set left [detailed_route_num_drvs]
   utl::info FLW 984 "Route chunk: check step, $left violations, [expr {[clock seconds] - $t}] s"
+  set start [clock seconds]
   set steps 0
   while { $left > 0 && $steps < $::env(ROUTE_CHUNK_MAX_STEPS) \
             && [clock seconds] - $start < $budget } {
