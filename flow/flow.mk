@@ -147,8 +147,8 @@ flow-grt: flow-cts
 # Detailed routing runs in chunks that each write a database, so that a route
 # stopped with the machine goes on from its last chunk (route_chunks.sh). The
 # first chunk runs the router's first pass over the whole die (an hour in
-# r07); each later one runs single router steps on the wires that it is
-# given for about FLOW_ROUTE_MINUTES (route_chunk.tcl). The route runs on
+# r07); each later one checks the wires that it is given and then runs
+# single router steps on them for about FLOW_ROUTE_MINUTES (route_chunk.tcl). The route runs on
 # twelve threads, a count pinned as well: r07's first pass peaked at 28.3 GB
 # on ten. The chunk settings and the thread count are part of the stage's
 # hash.

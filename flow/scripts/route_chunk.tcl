@@ -27,10 +27,10 @@
 # the router does not publish its schedule. The chunk stops when no
 # violation is left, at ROUTE_CHUNK_MAX_STEPS steps, or when
 # ROUTE_CHUNK_MINUTES have passed since the check step ended (a step that has
-# started runs to its end). The time is counted
-# from the check step's end because on this block the check step alone
-# takes over an hour (r07); counted from the chunk's start, a chunk ran no
-# step after it.
+# started runs to its end). The time is counted from the check step's end:
+# on this block the check step of r07's second chunk had covered half the
+# die after 40 minutes, so one counted from the chunk's start would leave no
+# time for a step.
 #
 # Each chunk writes ROUTE_CHUNK_OUT and, beside it, the number of violations
 # left (.violations) and the number of single steps run so far (.steps).
