@@ -112,6 +112,40 @@ at a peak of 28.3 GB. Most violations are on M2 and M3:
 
 The second pass had 33,191 violations at 40% of its work after 34 minutes.
 
+Later chunks (5c4ef31, f72e0bd). A later chunk that started the router's
+schedule again at iteration 0 would rip up and reroute every net. A later
+chunk now runs single router steps instead (``detailed_route
+-single_step_dr``, ``drt::step_dr``, ``drt::step_end``): a check step in the
+router's incremental mode, which keeps the wires and finds their violations,
+then steps that rip up only nets at a violation, with costs that double
+every seven steps; ``route_chunk.tcl`` gives the settings. The first chunk
+now runs iteration 0 only, and the route runs on twelve threads. On gcd:
+63 violations after iteration 0, 49 at the check step, 0 after one step.
+
+r07's route was started again with these settings (5c4ef31). Its first
+chunk, iteration 0 on twelve threads, took 39 min 57 s and repeated the
+ten-thread result exactly: 42,689 violations, 860,816 um, peak 29.4 GB.
+The router's report (capped at 10,000 markers of one type, 37,071 listed)
+puts most of them in the middle of the die, x 140 to 220 um, and along
+y 60 to 80 um, counted in 20 um squares (rows are y in um):
+
+.. code-block:: text
+
+   y\x   0    20   40   60   80  100  120  140  160  180  200  220  240  260
+   120    0    0    0    0    0    0  124  238  192    2    1    0    0    0
+   100   37    0    0    0   25   57  705  689  677    6   21    1    0    0
+    80  174   13  156   84  180  313  820 1281  700  273  131   72    0    0
+    60  408  184  331  439  457  555  664 1799 2230 1605 1246   21    0    0
+    40    1    7  353  284  454  635  659  630 1456 1353  879   12    0    0
+    20    0   23  329  324  558  501  377 1171 1192  967  730  263   21    0
+     0    4   12    0   14  208  228  632 1509 1729 1109  798  557  163   18
+
+The second chunk's check step had covered half the die after about 40
+minutes and had not passed that point an hour later, when the run was
+stopped with the session; that chunk wrote no database. f72e0bd then
+counts a chunk's time from the end of its check step. Since the route
+scripts changed, the next route starts again from the global route.
+
 5 Not checked
 =============
 

@@ -21,8 +21,10 @@ for its first two passes (50,012 and 16,234 violations) and was stopped in
 its third. r07 rebuilt the tree with the kit's HB delay cells for hold
 repair (7,916 hold cells instead of 12,887, 82,833 instances after the tree),
 and its route stage now runs in chunks that each save a database; its first
-pass left 42,689 violations (r06: 50,012) and its first chunk had not ended
-at this commit. There is no GDS and no whole sign-off run yet.
+pass left 42,689 violations (r06: 50,012). Later chunks now run single
+router steps that keep the wires (f72e0bd); r07's route with them finished
+its first chunk (iteration 0, 40 min on twelve threads, the same 42,689) and
+was stopped in the check step of its second, which wrote no database. There is no GDS and no whole sign-off run yet.
 The sign-off checks that need only a netlist, or only cells and the grid,
 pass on r06's global-route database (runs/r06_route_probes.rst), after two
 fixes to the sign-off configuration and one to the flow that those runs
@@ -38,7 +40,7 @@ Each figure names the run and the commit that made it.
 | Hold at SS and FF | >= 0 | +10.0 ps after the tree, +7.6 ps after global-route repair (short of the 10 ps repair margin on one scan-in pin); no extracted timing yet | r07, c7045c8 |
 | Clock skew over the clk flops | 30 ps at SS | 26.6 ps at SS, 22.3 ps at FF after the tree, placement parasitics (second attempt; 40.5 and 24.1 ps in r04); r07 builds the same tree; not yet measured after routing | r06, 83a9546 |
 | Global-route overflow | 0 | 0 after about 11 extra iterations (31.6% usage, 994,048 um) | r07, c7045c8 |
-| Detailed routing | no violation | not finished: r06's first pass ended with no DRT-0255 and 50,012 violations (twice), its second with 16,234, and it was stopped in its third; r07's first pass left 42,689 in 1 h 00 min, and its first chunk was in its second pass at this commit | r06, 83a9546; r07, 394176a |
+| Detailed routing | no violation | not finished: r06's first pass ended with no DRT-0255 and 50,012 violations (twice), its second with 16,234, and it was stopped in its third; r07's first pass left 42,689 in 1 h 00 min, its first chunk of single-step routing (5c4ef31) repeated that in 40 min on twelve threads and its second chunk was stopped in its check step | r06, 83a9546; r07, 394176a and 5c4ef31 |
 | Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes on the placement netlist | r03, 83b68f9 |
 | Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
 | Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, 2c9eb0b |
@@ -83,8 +85,9 @@ Open, each listed in `signoff/pending`:
   its first try with nothing written, and its second try was stopped in its
   third pass for r07 (runs/r06_route_probes.rst, runs/r07_hold_cells.rst).
   The route stage now runs in chunks that each write a database and resume
-  after a stop; how long the later chunks take on this block, and whether
-  the violations converge to none, is not known yet.
+  after a stop; later chunks run single router steps after a check step that
+  on r07 had covered half the die in 40 minutes. How long the steps take on
+  this block, and whether the violations converge to none, is not known yet.
 - Early sign-off probes on r06's global-route database (no sign-off: no
   detailed wires, no fill): drc, structure, equiv, gatesim, grid, crossings
   and rtl pass; power and IR cannot run without routes. They found that the
