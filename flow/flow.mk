@@ -145,28 +145,25 @@ flow-grt: flow-cts
 	  $(FLOW_ORFS_LATE) do-5_1_grt)
 
 # Detailed routing runs in chunks that each write a database, so that a route
-# stopped with the machine goes on from its last chunk (route_chunks.sh). The
-# first chunk runs the router's first pass over the whole die (an hour in
-# r07); each later one checks the wires that it is given and then runs
-# single router steps on them for about FLOW_ROUTE_MINUTES (route_chunk.tcl). The route runs on
-# twelve threads, a count pinned as well: r07's first pass peaked at 28.3 GB
-# on ten. The chunk settings and the thread count are part of the stage's
-# hash.
+# stopped with the machine goes on from its last chunk (route_chunks.sh). Each
+# chunk runs single router steps for about FLOW_ROUTE_MINUTES after its first
+# step (route_chunk.tcl). The route runs on twelve threads, a count pinned as
+# well: r07's first pass peaked at 29.4 GB. The chunk settings and the thread
+# count are part of the stage's hash.
 FLOW_ROUTE_THREADS    := 12
 FLOW_ROUTE_CHUNKS     := 12
-FLOW_ROUTE_FIRST_ITER := 0
-FLOW_ROUTE_MINUTES    := 60
+FLOW_ROUTE_MINUTES    := 120
 FLOW_ROUTE_MAX_STEPS  := 40
 FLOW_ROUTE_ARGS        = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(FLOW_ORFS_ARGS))
 FLOW_ORFS_ROUTE        = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $(FLOW_ROUTE_ARGS)
 FLOW_ARGS_route        = $(FLOW_ROUTE_ARGS) ROUTE_CHUNKS=$(FLOW_ROUTE_CHUNKS) \
-                         ROUTE_FIRST=$(FLOW_ROUTE_FIRST_ITER) ROUTE_MINUTES=$(FLOW_ROUTE_MINUTES) \
+                         ROUTE_MINUTES=$(FLOW_ROUTE_MINUTES) \
                          ROUTE_MAX_STEPS=$(FLOW_ROUTE_MAX_STEPS)
 
 flow-route: flow-grt
 	$(call flow-stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,Finishing,\
 	  bash flow/scripts/route_chunks.sh $$hash $(FLOW_RESULTS) $(FLOW_ROUTE_CHUNKS) \
-	    $(FLOW_ROUTE_FIRST_ITER) $(FLOW_ROUTE_MINUTES) $(FLOW_ROUTE_MAX_STEPS) $(FLOW_ORFS_ROUTE) && \
+	    $(FLOW_ROUTE_MINUTES) $(FLOW_ROUTE_MAX_STEPS) $(FLOW_ORFS_ROUTE) && \
 	  $(FLOW_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The timing ECO reads a copy of the routed database, 5_4_routed.odb, taken

@@ -7,30 +7,34 @@
 # stay up, so the route stage runs in chunks, each of which writes its
 # database (route_chunks.sh).
 #
-# The first chunk reads the global-route database and runs the router's own
-# schedule, iterations 0 to ROUTE_CHUNK_ITERS.
+# Every chunk runs single router steps (detailed_route -single_step_dr,
+# then drt::step_dr and drt::step_end), so that the router's markers carry
+# from step to step inside the chunk and the chunk can end on time.
+#
+# The first chunk reads the global-route database. Its first step routes
+# every net along its guides with the settings of the router's own
+# iteration 0 (on the platform's gcd example it gave exactly that
+# iteration's violations and wire on every layer).
 #
 # A later chunk reads the last chunk's database, whose wires the router
 # keeps. The router cannot start its schedule part-way, and starting it
-# again at iteration 0 rips up and reroutes every net, so a later chunk runs
-# single router steps instead (detailed_route -single_step_dr, then
-# drt::step_dr and drt::step_end). Its first step is in the router's
-# incremental mode (ripup mode 3): it keeps the wires it is given and checks
-# them, which gives the violations that the later steps work on. Every later
-# step rips up only the nets at a violation (ripup mode 0), on windows of
-# seven routing cells whose offset moves by one each step, with the maze
-# search limited to 8 rounds. The costs of a violation and of a marker start
-# at 8 and 32 and double every seven steps, counted over all later chunks
-# (ROUTE_CHUNK_STEP0 is the count before this chunk), so that a violation
-# that survives a window offset cycle costs more. These settings follow the
-# pattern of the router's own later iterations; they are this flow's, since
-# the router does not publish its schedule. The chunk stops when no
-# violation is left, at ROUTE_CHUNK_MAX_STEPS steps, or when
-# ROUTE_CHUNK_MINUTES have passed since the check step ended (a step that has
-# started runs to its end). The time is counted from the check step's end:
-# on this block the check step of r07's second chunk had covered half the
-# die after 40 minutes, so one counted from the chunk's start would leave no
-# time for a step.
+# again at iteration 0 rips up and reroutes every net, so a later chunk's
+# first step is in the router's incremental mode (ripup mode 3): it keeps
+# the wires it is given and checks them, which gives the violations that
+# the later steps work on. On r07 this check step had covered half the die
+# after 40 minutes, so chunks are long and a later chunk is the exception.
+#
+# Every later step rips up only the nets at a violation (ripup mode 0), on
+# windows of seven routing cells whose offset moves by one each step, with
+# the maze search limited to 8 rounds. The costs of a violation and of a
+# marker start at 8 and 32 and double every seven steps, counted over all
+# chunks (ROUTE_CHUNK_STEP0 is the count before this chunk), so that a
+# violation that survives a window offset cycle costs more. These settings
+# follow the pattern of the router's own later iterations; they are this
+# flow's, since the router does not publish its schedule. The chunk stops
+# when no violation is left, at ROUTE_CHUNK_MAX_STEPS steps, or when
+# ROUTE_CHUNK_MINUTES have passed since its first step ended (a step that
+# has started runs to its end).
 #
 # Each chunk writes ROUTE_CHUNK_OUT and, beside it, the number of violations
 # left (.violations) and the number of single steps run so far (.steps).
@@ -54,21 +58,21 @@ proc write_chunk_file { suffix value } {
   close $out
 }
 
-if { ![info exists ::env(ROUTE_CHUNK_END)] && $::env(ROUTE_CHUNK_STEP0) eq "first" } {
-  detailed_route {*}$route_args -droute_end_iter $::env(ROUTE_CHUNK_ITERS)
-  set left [detailed_route_num_drvs]
-  utl::info FLW 981 "Route chunk: $left violations left after iterations 0 to $::env(ROUTE_CHUNK_ITERS)"
-  orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_CHUNK_OUT)
-  write_chunk_file steps 0
-  write_chunk_file violations $left
-} elseif { ![info exists ::env(ROUTE_CHUNK_END)] } {
+if { ![info exists ::env(ROUTE_CHUNK_END)] } {
   set step0 $::env(ROUTE_CHUNK_STEP0)
   set budget [expr {60 * $::env(ROUTE_CHUNK_MINUTES)}]
   detailed_route {*}$route_args -single_step_dr
   set t [clock seconds]
-  drt::step_dr 7 0 8 8 32 8 0.95 3 false
-  set left [detailed_route_num_drvs]
-  utl::info FLW 984 "Route chunk: check step, $left violations, [expr {[clock seconds] - $t}] s"
+  if { $step0 eq "first" } {
+    drt::step_dr 7 0 3 8 0 8 0.95 1 true
+    set step0 0
+    set left [detailed_route_num_drvs]
+    utl::info FLW 984 "Route chunk: first routing step, $left violations, [expr {[clock seconds] - $t}] s"
+  } else {
+    drt::step_dr 7 0 8 8 32 8 0.95 3 false
+    set left [detailed_route_num_drvs]
+    utl::info FLW 984 "Route chunk: check step, $left violations, [expr {[clock seconds] - $t}] s"
+  }
   set start [clock seconds]
   set steps 0
   while { $left > 0 && $steps < $::env(ROUTE_CHUNK_MAX_STEPS) \

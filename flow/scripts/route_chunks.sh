@@ -3,14 +3,13 @@
 # route_chunks.sh
 # The detailed route in chunks that each write a database
 # -----------------------------------------------------------------------------
-# Run as: route_chunks.sh HASH RESULTS CHUNKS FIRST MINUTES STEPS ORFS-COMMAND...
+# Run as: route_chunks.sh HASH RESULTS CHUNKS MINUTES STEPS ORFS-COMMAND...
 #
 # HASH is the route stage's input hash, RESULTS its results folder, CHUNKS
-# the most chunks to run, FIRST the router's last iteration in the first
-# chunk (it runs the router's schedule, iterations 0 to FIRST), MINUTES the
-# time after which a later chunk ends with its current step, STEPS the most
-# single router steps in a later chunk, and the rest the ORFS make command
-# that runs a script. route_chunk.tcl says what a later chunk's steps are.
+# the most chunks to run, MINUTES the time after which a chunk ends with its
+# current step, STEPS the most router steps in a chunk after its first, and
+# the rest the ORFS make command that runs a script. route_chunk.tcl says
+# what the steps are.
 # Starting the router's schedule again in a later chunk, as this stage first
 # did, reroutes every net at iteration 0: on the platform's gcd example such
 # chunks of iterations 0 and 1 left the violations where they were.
@@ -22,8 +21,8 @@
 # then ends with antenna repair (route_chunk.tcl with ROUTE_CHUNK_END).
 
 set -o pipefail
-hash=$1 results=$2 chunks=$3 first=$4 minutes=$5 steps=$6
-shift 6
+hash=$1 results=$2 chunks=$3 minutes=$4 steps=$5
+shift 5
 state=$results/route_chunks.state
 script=$(dirname "$0")/route_chunk.tcl
 
@@ -49,7 +48,7 @@ while [ "$last" -lt "$chunks" ]; do
   rm -f "$results/5_2_chunk_$next.odb" "$results/5_2_chunk_$next.odb.violations" \
     "$results/5_2_chunk_$next.odb.steps"
   "$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_2_chunk_$next \
-    ROUTE_CHUNK_IN="$input" ROUTE_CHUNK_OUT=5_2_chunk_$next.odb ROUTE_CHUNK_ITERS="$first" \
+    ROUTE_CHUNK_IN="$input" ROUTE_CHUNK_OUT=5_2_chunk_$next.odb \
     ROUTE_CHUNK_STEP0="$step0" ROUTE_CHUNK_MINUTES="$minutes" ROUTE_CHUNK_MAX_STEPS="$steps" || exit 1
   test -f "$results/5_2_chunk_$next.odb.violations" -a -f "$results/5_2_chunk_$next.odb.steps" || { echo "route_chunks: chunk $next wrote no result"; exit 1; }
   printf '%s\n%s\n' "$hash" "$next" > "$state"
