@@ -94,8 +94,15 @@ export SKIP_REPORT_METRICS = 1
 # Placement
 # -----------------------------------------------------------------------------
 
-# A tenth above the starting utilization, to leave room for repair buffers
-export PLACE_DENSITY          = 0.62
+# The placer packs cells up to its target, and the tree's hold cells then
+# filled those bins to 80-85%, where r07's detailed route left most of its
+# 42,689 violations, while a third of the free area stayed empty. A lower
+# target and a site of padding on each side in global placement spread the
+# logic over that area and leave room for pin access on M2. The detailed
+# placer gets no padding, since the fixed slice registers abut.
+export PLACE_DENSITY          = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export GPL_TIMING_DRIVEN      = 1
 
 # Routability mode never reached its target on this block and took 15 of its

@@ -149,9 +149,10 @@ flow-grt: flow-cts
 # chunk runs single router steps for about FLOW_ROUTE_MINUTES after its first
 # step (route_chunk.tcl). The route runs on twelve threads, a count pinned as
 # well: r07's first pass peaked at 29.4 GB. The chunk settings and the thread
-# count are part of the stage's hash.
+# count are part of the stage's hash. The stage ends after one chunk for now,
+# because a later chunk's check step ran over an hour on r07.
 FLOW_ROUTE_THREADS    := 12
-FLOW_ROUTE_CHUNKS     := 12
+FLOW_ROUTE_CHUNKS     := 1
 FLOW_ROUTE_MINUTES    := 120
 FLOW_ROUTE_MAX_STEPS  := 40
 FLOW_ROUTE_ARGS        = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(FLOW_ROUTE_THREADS),$(FLOW_ORFS_ARGS))

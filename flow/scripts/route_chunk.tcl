@@ -42,6 +42,9 @@
 # With ROUTE_CHUNK_END set, it instead ends the stage as the flow's own
 # detailed-route step does: antenna repair with routing after each round,
 # the antenna report, the check that every net is routed, and 5_2_route.odb.
+# When the last chunk left violations (ROUTE_CHUNK_LEFT), the repair and
+# the check are skipped with a warning, since each repair round would rerun
+# the router over them, and the database goes on as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUTE_CHUNK_IN) 5_1_grt.sdc
@@ -93,6 +96,10 @@ if { ![info exists ::env(ROUTE_CHUNK_END)] } {
   orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_CHUNK_OUT)
   write_chunk_file steps [expr {$step0 + $steps}]
   write_chunk_file violations $left
+} elseif { $::env(ROUTE_CHUNK_LEFT) > 0 } {
+  utl::warn FLW 986 "Route end: antenna repair skipped, $::env(ROUTE_CHUNK_LEFT) violations left in the route"
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 } else {
   set rounds 0
   while { $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas] } {

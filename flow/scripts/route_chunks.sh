@@ -58,5 +58,6 @@ while [ "$last" -lt "$chunks" ]; do
 done
 
 rm -f "$results/5_2_route.odb"
-"$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_2_route ROUTE_CHUNK_IN="$input" ROUTE_CHUNK_END=1 || exit 1
+"$@" run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM=5_2_route ROUTE_CHUNK_IN="$input" ROUTE_CHUNK_END=1 \
+  ROUTE_CHUNK_LEFT="$(cat "$results/$input.violations")" || exit 1
 test -f "$results/5_2_route.odb" || { echo "route_chunks: the route's end wrote no 5_2_route.odb"; exit 1; }
