@@ -9,8 +9,9 @@
 #           stage's result), renames the nets that share a cell's name and
 #           writes it as 5_5_eco.odb. It then extracts it, times both
 #           corners and writes 5_4_eco.decision: "keep" when setup and
-#           hold are at or above their triggers, else "repair". The
-#           extraction is kept as 5_4_routed.spef.
+#           hold are at or above their triggers or when the route left
+#           violations (route_chunks.state names its last chunk), else
+#           "repair". The extraction is kept as 5_4_routed.spef.
 #   repair  reads the routed database again, renames the same nets, removes
 #           the fill, runs the flow's global route again (the resizer needs
 #           the router's state, which a database read from disk lacks),
@@ -156,6 +157,17 @@ proc rename_clashing_nets { } {
   utl::info FLW 977 "ECO: $renamed nets renamed that shared a cell's name"
 }
 
+# Violations that the route stage left, from its last chunk's count
+proc route_violations { } {
+  set in [open $::env(RESULTS_DIR)/route_chunks.state]
+  set chunk [lindex [split [string trim [read $in]] "\n"] 1]
+  close $in
+  set in [open $::env(RESULTS_DIR)/5_2_chunk_${chunk}.odb.violations]
+  set left [string trim [read $in]]
+  close $in
+  return $left
+}
+
 proc route_args { } {
   return [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 }
@@ -175,7 +187,13 @@ switch -- $step {
     write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
     eco::extract $::env(RESULTS_DIR)/5_4_routed.spef
     lassign [eco::figures routed] setup hold
-    if { $setup < $setup_trigger || $hold < $hold_trigger } {
+    # A repair reroutes its nets with the router's whole schedule, which on
+    # a route with violations left works over all of them again.
+    set left [eco::route_violations]
+    if { $left > 0 } {
+      set decision keep
+      utl::warn FLW 979 "ECO: repair skipped, the route left $left violations"
+    } elseif { $setup < $setup_trigger || $hold < $hold_trigger } {
       set decision repair
     } else {
       set decision keep
