@@ -9,14 +9,15 @@
 #           stage's result), renames the nets that share a cell's name and
 #           writes it as 5_5_eco.odb. It then extracts it, times both
 #           corners and writes 5_4_eco.decision: "keep" when setup and
-#           hold are at or above their triggers or when the route left
-#           violations (route_chunks.state names its last chunk), else
-#           "repair". The extraction is kept as 5_4_routed.spef.
+#           hold are at or above their triggers and the route left no
+#           violations (route_chunks.state names its last chunk), or when
+#           it left more than ECO_ROUTE_LIMIT, else "repair". The
+#           extraction is kept as 5_4_routed.spef.
 #   repair  reads the routed database again, renames the same nets, removes
 #           the fill, runs the flow's global route again (the resizer needs
 #           the router's state, which a database read from disk lacks),
-#           repairs setup to 3 ps and hold to 10 ps on global-route
-#           parasitics, legalizes the new and resized cells with every other
+#           repairs slew and capacitance, setup to 3 ps and hold to 10 ps
+#           on the judge's extraction, legalizes the new and resized cells with every other
 #           cell locked, removes the wires of each net whose pins changed or
 #           moved, routes again (the router keeps every other wire), repairs
 #           antennas, puts the fill back and writes 5_5_eco.odb.
@@ -35,6 +36,7 @@ set setup_trigger [expr { [info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SE
 set hold_trigger  [expr { [info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : 2 }]
 set setup_margin  [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3 }]
 set hold_margin   [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10 }]
+set route_limit   [expr { [info exists ::env(ECO_ROUTE_LIMIT)] ? $::env(ECO_ROUTE_LIMIT) : 50 }]
 set step $::env(ECO_STEP)
 
 namespace eval eco {
@@ -168,6 +170,24 @@ proc route_violations { } {
   return $left
 }
 
+# Signal nets named in the route's last violation report
+proc violation_nets { } {
+  set nets [dict create]
+  set in [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  foreach line [split [read $in] "\n"] {
+    if { [regexp {^\s*srcs:} $line] } {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [[block] findNet $name]
+        if { $net ne "NULL" && $net ne {} && [signal_net $net] } {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  close $in
+  return [dict keys $nets]
+}
+
 proc route_args { } {
   return [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 }
@@ -188,12 +208,13 @@ switch -- $step {
     eco::extract $::env(RESULTS_DIR)/5_4_routed.spef
     lassign [eco::figures routed] setup hold
     # A repair reroutes its nets with the router's whole schedule, which on
-    # a route with violations left works over all of them again.
+    # a route with many violations left works over all of them again. A few
+    # are repaired by routing their nets again.
     set left [eco::route_violations]
-    if { $left > 0 } {
+    if { $left > $route_limit } {
       set decision keep
       utl::warn FLW 979 "ECO: repair skipped, the route left $left violations"
-    } elseif { $setup < $setup_trigger || $hold < $hold_trigger } {
+    } elseif { $left > 0 || $setup < $setup_trigger || $hold < $hold_trigger } {
       set decision repair
     } else {
       set decision keep
@@ -222,13 +243,18 @@ switch -- $step {
 
     # The resizer needs the global router's state for the nets it changes,
     # and a database loaded from disk has none: the flow's global route runs
-    # again, with its own settings, and then follows every change. Repair
-    # reads global-route parasitics, as in the flow's global-route stage.
+    # again, with its own settings, and then follows every change.
     source_step_tcl PRE GLOBAL_ROUTE
     pin_access
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
     global_route -start_incremental
     estimate_parasitics -global_routing
+
+    # Repair reads the judge's extraction, since on r08 the routed clock
+    # arrivals put setup 65 ps below the global-route estimate. Nets that
+    # repair changes are estimated from the global route again.
+    read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+    repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
     # Hold may use the HB delay cells, as after the clock tree (post_cts.tcl).
     set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
@@ -252,7 +278,9 @@ switch -- $step {
     global_route -end_incremental
 
     set nets [eco::changed_nets $before]
-    utl::info FLW 971 "ECO: [llength $nets] nets to route again"
+    set marked [eco::violation_nets]
+    utl::info FLW 971 "ECO: [llength $nets] changed nets and [llength $marked] nets at route violations to route again"
+    lappend nets {*}$marked
     foreach name $nets {
       set net [[eco::block] findNet $name]
       if { $net ne "NULL" && $net ne {} } {
