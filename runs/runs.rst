@@ -27,6 +27,7 @@ r05a   b9ec9e3    detailed route [6]_ +0.23     0.0       +10.0   0         n/a 
 r05b   7e8a5db    clock tree [7]_     +0.74     0.0       +10.0   n/a       n/a    n/a         n/a
 r06    83a9546    detailed route [8]_ +0.81     0.0       +7.9    0         n/a    87,804 [3]_ n/a
 r07    c7045c8    global route [9]_   +0.70     0.0       +7.6    0         n/a    82,833 [3]_ n/a
+r08    f7712da    sign-off [10]_      -70.4     -8.651    -1.0    0         1      80,904      12,425
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -59,6 +60,12 @@ r07    c7045c8    global route [9]_   +0.70     0.0       +7.6    0         n/a 
    after the tree: 7,916 hold cells instead of 12,887, hold +10.0 ps after
    the tree. Figures after the global-route repair; its chunked detailed
    route left 42,689 violations after its first pass (runs/r07).
+.. [10] The whole flow from synthesis on an empty build folder, with the
+   lower placement density and padding of e03dd7e and the single-step route
+   of c9c6e16, then the whole sign-off run on its GDS. Slacks are
+   sign-off's, on the routed extraction; DRC is the route's count (one M4
+   spacing violation); cells are the final standard cells without taps and
+   fill, and the area is sign-off's cell area.
 
 2 Records
 =========
@@ -74,3 +81,5 @@ r07    c7045c8    global route [9]_   +0.70     0.0       +7.6    0         n/a 
   the sign-off checks run early on that database, and the routed-database ECO.
 * ``r07_hold_cells.rst``: the tree and global route again with HB delay cells for
   hold repair, and the detailed route in chunks.
+* ``r08_spread_placement.rst``: lower placement density and padding, the route in
+  single router steps, the first GDS and the first whole sign-off run.

@@ -192,6 +192,26 @@ proc route_args { } {
   return [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 }
 
+# The router's own schedule follows its first pass with two passes that
+# rip up every net in each window, over the whole die. As in the route
+# stage (route_chunk.tcl), single steps after the first rip up only the
+# nets at a violation, with costs that double every seven steps.
+proc route { } {
+  detailed_route {*}[route_args] -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 1 true
+  set left [detailed_route_num_drvs]
+  utl::info FLW 980 "ECO route: first step, $left violations"
+  set step 0
+  while { $left > 0 && $step < 40 } {
+    set scale [expr {1 << min($step / 7, 5)}]
+    drt::step_dr 7 [expr {-($step % 7)}] 8 [expr {8 * $scale}] [expr {32 * $scale}] 8 0.95 0 false
+    incr step
+    set left [detailed_route_num_drvs]
+    utl::info FLW 980 "ECO route: step $step, $left violations"
+  }
+  drt::step_end
+}
+
 }
 
 # =============================================================================
@@ -255,7 +275,9 @@ switch -- $step {
     # repair changes are estimated from the global route again.
     read_spef $::env(RESULTS_DIR)/5_4_routed.spef
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    # Removing a buffer deletes a net whose wires the router's pin access
+    # still holds: on r08 the setup repair stopped there with signal 11.
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
     # Hold may use the HB delay cells, as after the clock tree (post_cts.tcl).
     set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
     unset_dont_use $hold_cells
@@ -275,7 +297,11 @@ switch -- $step {
       detailed_placement
     }
     check_placement -verbose
-    global_route -end_incremental
+
+    # The global router counts the routed wires as used, so the repaired
+    # nets find little room in the bins where they changed (GRT-0116 on
+    # r08). The detailed router resolves that over the guides it is given.
+    global_route -end_incremental -allow_congestion
 
     set nets [eco::changed_nets $before]
     set marked [eco::violation_nets]
@@ -290,9 +316,9 @@ switch -- $step {
         }
       }
     }
-    detailed_route {*}[eco::route_args]
+    eco::route
     if { [repair_antennas] } {
-      detailed_route {*}[eco::route_args]
+      eco::route
     }
     filler_placement $::env(FILL_CELLS)
     global_connect

@@ -9,26 +9,24 @@ hypothesis per pass, and returned corrected or poisoned. The block is hardened
 flat in ASAP7 at 1.0625 GHz (941 ps) with six fakeram macros, and is instanced
 24 times in the memory controller.
 
-![Globally routed layout, run r07](runs/pictures/r07_grt.png)
+![Routed layout, run r08](runs/pictures/r08_route.png)
 
-The block is **not signed off**. It is placed at the real clock, its scan
-chains are stitched, its clock tree is balanced to 26.6 ps over the clk
-flops at SS (placement parasitics), and global routing has no overflow with
-setup +0.70 ps and hold +7.6 ps after repair (r07). No detailed route has
-finished. r06's, with the SRAM pins on the M4 tracks, ran past the SRAM pin
-stops (DRT-0255) of the earlier routes but took 1 h 11 min and 1 h 46 min
-for its first two passes (50,012 and 16,234 violations) and was stopped in
-its third. r07 rebuilt the tree with the kit's HB delay cells for hold
-repair (7,916 hold cells instead of 12,887, 82,833 instances after the tree),
-and its route stage now runs in chunks that each save a database; its first
-pass left 42,689 violations (r06: 50,012). Later chunks now run single
-router steps that keep the wires (f72e0bd); r07's route with them finished
-its first chunk (iteration 0, 40 min on twelve threads, the same 42,689) and
-was stopped in the check step of its second, which wrote no database. There is no GDS and no whole sign-off run yet.
-The sign-off checks that need only a netlist, or only cells and the grid,
-pass on r06's global-route database (runs/r06_route_probes.rst), after two
-fixes to the sign-off configuration and one to the flow that those runs
-called for.
+The block is **not signed off**. Run r08 took it from the RTL to GDS for the
+first time, from an empty build folder (`make flow-all`, commits e03dd7e to
+f7712da), and the whole sign-off run then ran on that GDS in both modes and
+at every corner (runs/r08_spread_placement.rst). Every check ran. The
+function, netlist, layout-structure, grid, power, crossing, LVS and DRC
+checks pass, and so does every check of the project's own (scan shift on
+the final netlist, slices, SLVT share, floorplan and chains). Five checks
+miss and stand in `signoff/pending`: setup at SS (-70.4 ps on the routed
+extraction), hold at FF (-1.0 ps on four SRAM pins), data slew (66 pins at
+SS), clock slew at TT (12 pins), static IR drop (5.6% and 6.1% at the status
+SRAM, limit 3%), and one M4 spacing violation that the route left at an
+SRAM pin edge. The routed clock spread is 49.5 ps at SS, against the 30 ps
+target. The timing ECO on the routed database (`make flow-eco`), which
+would repair the timing misses and reroute that one net, stopped on the
+block with a crash of the router's pin access inside the setup repair; the
+figures above are from the database without it.
 
 ## Targets and results
 
@@ -36,24 +34,24 @@ Each figure names the run and the commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, WNS >= 0 | +0.17 ps after the tree, +0.70 ps after global-route repair; no extracted timing yet | r07, c7045c8 |
-| Hold at SS and FF | >= 0 | +10.0 ps after the tree, +7.6 ps after global-route repair (short of the 10 ps repair margin on one scan-in pin); no extracted timing yet | r07, c7045c8 |
-| Clock skew over the clk flops | 30 ps at SS | 26.6 ps at SS, 22.3 ps at FF after the tree, placement parasitics (second attempt; 40.5 and 24.1 ps in r04); r07 builds the same tree; not yet measured after routing | r06, 83a9546 |
-| Global-route overflow | 0 | 0 after about 11 extra iterations (31.6% usage, 994,048 um) | r07, c7045c8 |
-| Detailed routing | no violation | not finished: r06's first pass ended with no DRT-0255 and 50,012 violations (twice), its second with 16,234, and it was stopped in its third; r07's first pass left 42,689 in 1 h 00 min, its first chunk of single-step routing (5c4ef31) repeated that in 40 min on twelve threads and its second chunk was stopped in its check step | r06, 83a9546; r07, 394176a and 5c4ef31 |
-| Scan chains | 17, no domain crossing | 17 stitched (805 or 806 flops on clk, 401 on ring_clk), shift simulation passes on the placement netlist | r03, 83b68f9 |
+| Core clock at SS, setup | 941 ps, WNS >= 0 | -70.4 ps on the routed extraction (472 of 28,069 endpoints, -8.651 ns); -5.6 ps estimated after global-route repair | r08, sign-off run on f7712da |
+| Hold at SS and FF | >= 0 | -1.0 ps at FF on 4 SRAM write-data pins (routed extraction); +10.0 ps after global-route repair | r08, sign-off run on f7712da |
+| Clock skew over the clk flops | 30 ps at SS | 49.5 ps at SS and 32.4 ps at FF on the final extraction; 20.9 ps at SS after the tree with placement parasitics | r08, f7712da |
+| Global-route overflow | 0 | 0 (34.9% usage, 1,078,052 um) | r08, e03dd7e |
+| Detailed routing | no violation | 1 (M4 spacing at an SRAM pin edge) after the first routing step and 40 repair steps, 35,723 after the first | r08, c9c6e16 |
+| Scan chains | 17, no domain crossing | 17 (805 or 806 flops on clk, 401 on ring_clk); shift simulation passes on the final netlist | r08, f7712da |
 | Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
-| Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, 2c9eb0b |
-| Clean or hinted latency | <= 16 cycles | 14 | sign-off bench, 2c9eb0b |
+| Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, r08 run |
+| Clean or hinted latency | <= 16 cycles | 14 | sign-off bench, r08 run |
 | Coverage, lines and branches | >= 90% each | 100% and 99.2% | sign-off coverage, 2c9eb0b |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, 2c9eb0b |
-| Placed instances | about 48,000 (ceiling 96,000) | 82,833 after the tree, 7,916 of them HB4xp67 hold cells (r06: 87,804 and 12,887 BUFx2); 70,568 in the stitched placement, taps included | r07, c7045c8 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, r08 run |
+| Placed instances | about 48,000 (ceiling 96,000) | 84,754 after global route, 8,868 of them HB4xp67 hold cells; 80,904 standard cells in the final database without taps and fill | r08, e03dd7e |
 | Synthesized cells, LANES 4 / 5 | nearest 48,000 | 62,681 / 66,491, so LANES = 4 | r01, 58887e8 |
 | Starting utilization | 52% | 51.8% | r02, b48af36 |
 | Outline | 2:1, long edge south | 265.68 x 133.92 um die | r02, b48af36 |
-| SLVT share | <= 32% | 8.3% after the tree; not yet measured on a final database | r06, 83a9546 |
-| Slice placement after routing | >= 95% within 1 um | 100% of 3,072 after the tree, not yet routed | r06, 83a9546 |
-| Static IR drop | <= 3% per rail | not measured | |
+| SLVT share | <= 32% | 8.9% of the final database's cells | r08, f7712da |
+| Slice placement after routing | >= 95% within 1 um | 100% of 3,072 | r08, f7712da |
+| Static IR drop | <= 3% per rail | 5.61% on VDD, 6.14% on VSS, at the status SRAM | r08, sign-off run on f7712da |
 
 ## Status
 
@@ -61,60 +59,47 @@ Closed: the specification and interface (doc/), the review table, the Python
 reference model and its tests, two Murphi models of the trial and return
 rules, the full RTL at LANES 4 and 5 (frozen, see below), the testbench (ten
 runs, all passing, coverage above its bars), constraints for modes func and
-shift, the sign-off configuration, the flow through global routing with a
+shift, the sign-off configuration, the flow from the RTL to GDS with a
 scripted floorplan, pin order, macro placement, power grid, slice placement,
-scan stitching by location, a clock tree balanced by script and hold repair
-with the kit's delay cells, the scripts for the later stages (a detailed
-route in chunks that resume after a stop, and a timing ECO on the routed
-database, both tried on the platform's gcd example only), and the
+scan stitching by location, a clock tree balanced by script, hold repair
+with the kit's delay cells, and a detailed route in single router steps that
+saves a database per chunk, the first whole sign-off run (r08), and the
 project's own checks (floorplan and chains, four-state reset check, scan
 shift simulation, SLVT share, slice measure), each seen to fail on a bad
-input.
+input and each passing on r08's final database.
 
 Open, each listed in `signoff/pending`:
 
-- Detailed routing, GDS, parasitics and every layout, timing and deck check
-  of the whole sign-off run, and the project's checks on the final database.
-  Detailed routing stopped twice in its first pass at SRAM pins (DRT-0255,
-  runs/r04 and runs/r05): the pins lay 12 or 24 nm off the block's M4
-  tracks. `flow/scripts/place_macros.tcl` now lowers each macro onto the
-  tracks, and `flow/scripts/pre_grt.tcl` keeps M5 to M7 off 3 um strips over
-  the SRAM pin bands only. r06, the full run with these fixes, passed the
-  point where the earlier routes stopped, but its passes were long (1 h 11
-  min, then 1 h 46 min, leaving 16,234 violations), a session's end stopped
-  its first try with nothing written, and its second try was stopped in its
-  third pass for r07 (runs/r06_route_probes.rst, runs/r07_hold_cells.rst).
-  The route stage now runs in chunks that each write a database and resume
-  after a stop; later chunks run single router steps after a check step that
-  on r07 had covered half the die in 40 minutes. How long the steps take on
-  this block, and whether the violations converge to none, is not known yet.
-- Early sign-off probes on r06's global-route database (no sign-off: no
-  detailed wires, no fill): drc, structure, equiv, gatesim, grid, crossings
-  and rtl pass; power and IR cannot run without routes. They found that the
-  netlist export stopped on six SRAM clock taps that share their nets' names
-  (the new ECO stage renames the nets), that 137 configuration crossings go
-  by the ring registers' names (now in the qualified entry), and that Yosys
-  rebuilds the MAC lanes' stage registers without names after merging them
-  into S-box ROM ports (listed under `[[retimed]]`, so what they feed rests
-  on random runs in rtl).
-- The ECO stage on the routed database (`flow-eco`) has run on this block
-  only its renaming and timing report, on the global-route database. Its
-  repair step ran whole on the platform's gcd example (runs/r06, section 5);
-  on this block its extraction and repair wait for a routed database.
-- The clock skew target of 30 ps is met after the tree with placement
-  parasitics only (26.6 ps at SS in r06, the second attempt; r07 builds the
-  same tree); routed parasitics may move it. The first attempt, with whole
-  delay buffers, gave 40.5 ps.
+- Setup at SS misses by 70.4 ps on the routed extraction, against 5.6 ps
+  estimated after global route. The routed clk tree spreads 49.5 ps at SS
+  (30 ps target), and the worst paths cross the die from the MAC engine to
+  the return buffer's stage heads through chains of placement buffers, since
+  r08 spread the logic over the whole core. Hold misses by 1.0 ps at FF on
+  four SRAM write-data pins.
+- 66 pins exceed the 0.32 ns slew limit at SS on routed wires, and 12 clock
+  pins the 60 ps clock slew limit at TT.
+- The static IR drop is 5.6% on VDD and 6.1% on VSS at the status SRAM (the
+  one 64x28 macro, which sits on a single M6 strap pair), against 3%.
+- The route left one M4 spacing violation at the west pin edge of
+  `u_return_buffer.gen_data_macro[1]` that 34 router steps with rising costs
+  did not move.
+- The timing ECO on the routed database (`flow/scripts/eco.tcl`), which
+  repairs on the extraction and reroutes the changed nets and those at the
+  route's violations, stopped on r08 with signal 11 in the router's pin
+  access inside the setup repair. So none of the misses above has been
+  repaired on the routed database yet.
+- `make signoff` as one command, from a clean checkout, has not been run.
+  r08 ran its steps one by one from an empty build folder: `make flow-all`,
+  the whole sign-off run and the project's own checks.
 - Three mutants survive that no test can reach (listed in
   doc/specification.rst, section 17): a division step used only to rebuild
   the check symbol, which feeds no output, the `configured` term of the flag,
   which is implied by `enable`, and a snapshot arming bit that only a reset
   shorter than the 40 ns minimum could expose.
 - The design is above the planned size: 62,681 synthesized cells against
-  about 48,000, and 82,833 instances after the tree (r07), 7,916 of them
+  about 48,000, and 84,754 instances after global route (r08), 8,868 of them
   HB4xp67 hold cells that the scan-in paths, the SRAM inputs and the input
-  ports need (runs/r06_route_probes.rst, section 6). r06 had 12,887 BUFx2
-  there.
+  ports need.
 
 ## RTL freeze
 
