@@ -217,8 +217,8 @@ buffers. The IR drop at the status SRAM points at the grid around the one
 With one violation left, the ECO stage first kept the database as it was
 (f7712da). It now repairs a route that left at most 50 violations, on the
 judge's extraction (5_4_routed.spef), and routes the nets at those
-violations again with the changed ones (c2d4e20). Three problems came up in
-turn on r08, each met by a change to ``flow/scripts/eco.tcl``.
+violations again with the changed ones (c2d4e20). Each attempt below stopped
+on a problem that the next change to ``flow/scripts/eco.tcl`` met.
 
 ==========  ==========================================================  ===============================================
 Attempt     What stopped it                                             Change
@@ -230,10 +230,10 @@ Attempt     What stopped it                                             Change
             bins
 3           the router's own schedule: its first pass over the whole    single router steps as in the route stage, the
             die left 8,129 violations at 60%, and its next two passes   first with iteration 0's settings, then repair
-            rip up every net in each window                             steps at the violations only
+            rip up every net in each window (stopped)                   steps at the violations only (attempt 4)
 ==========  ==========================================================  ===============================================
 
-In attempts 2 and 3 the repair itself ran to its end on the extraction.
+In attempts 2 to 4 the repair itself ran to its end on the extraction.
 
 .. code-block:: text
 
@@ -242,6 +242,20 @@ In attempts 2 and 3 the repair itself ran to its end on the extraction.
            (577 cells resized, 69 buffers, 11 clones, 95 pin swaps)
    hold:   1 buffer, -2.511 ps at u_trial_queue.gen_macro[2] wd_in[202] (RSZ-0064)
 
-On gcd, attempt 3's script repaired a route with 63 violations left: the
+On gcd, attempt 4's script repaired a route with 63 violations left: the
 28 nets at them were routed again, 94 violations after the first step and
-none after the next.
+none after the next. On r08 its first step did not keep the routed wires.
+It had 53,613 violations at 60% of the die after 14 minutes, where the
+router's own first pass in attempt 3 had 8,129, so it was rerouting the
+whole block. The run was stopped there, and no ECO database was written.
+The next change is a first step that keeps the wires (the router's own
+first pass, or the incremental check step of the route stage's later
+chunks) ahead of the single repair steps.
+
+7 Not checked
+=============
+
+No sign-off run has been made on a repaired database, since no ECO run has
+finished. ``make signoff`` was not run as one command. Its steps ran one by
+one on r08, from an empty build folder. The DRC deck ran on 76 of the
+die's 378 windows, as it draws them.

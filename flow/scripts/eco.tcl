@@ -195,7 +195,10 @@ proc route_args { } {
 # The router's own schedule follows its first pass with two passes that
 # rip up every net in each window, over the whole die. As in the route
 # stage (route_chunk.tcl), single steps after the first rip up only the
-# nets at a violation, with costs that double every seven steps.
+# nets at a violation, with costs that double every seven steps. Note that
+# this first step, unlike the router's own first pass, reroutes the wires it
+# is given: on r08 it had 53,613 violations at 60% of the die, where the
+# router's own pass had 8,129.
 proc route { } {
   detailed_route {*}[route_args] -single_step_dr
   drt::step_dr 7 0 3 8 0 8 0.95 1 true

@@ -18,15 +18,17 @@ at every corner (runs/r08_spread_placement.rst). Every check ran. The
 function, netlist, layout-structure, grid, power, crossing, LVS and DRC
 checks pass, and so does every check of the project's own (scan shift on
 the final netlist, slices, SLVT share, floorplan and chains). Five checks
-miss and stand in `signoff/pending`: setup at SS (-70.4 ps on the routed
-extraction), hold at FF (-1.0 ps on four SRAM pins), data slew (66 pins at
-SS), clock slew at TT (12 pins), static IR drop (5.6% and 6.1% at the status
-SRAM, limit 3%), and one M4 spacing violation that the route left at an
-SRAM pin edge. The routed clock spread is 49.5 ps at SS, against the 30 ps
+miss and stand in `signoff/pending`. They are slack (setup at SS -70.4 ps
+on the routed extraction, hold at FF -1.0 ps on four SRAM pins), electrical
+(data slew on 66 pins at SS), clocks (clock slew at TT on 12 pins), ir
+(static drop of 5.6% and 6.1% at the status SRAM, limit 3%) and routing (one
+M4 spacing violation that the route left at an SRAM pin edge). The routed clock spread is 49.5 ps at SS, against the 30 ps
 target. The timing ECO on the routed database (`make flow-eco`), which
-would repair the timing misses and reroute that one net, stopped on the
-block with a crash of the router's pin access inside the setup repair; the
-figures above are from the database without it.
+repairs on the extraction and routes the changed nets and that one net
+again, has not finished on the block. Its repair brought setup from -70.4
+to -14.4 ps in the resizer's own view, but its routing step rerouted the
+whole block and was stopped, so the figures above are from the database
+without it.
 
 ## Targets and results
 
@@ -83,11 +85,14 @@ Open, each listed in `signoff/pending`:
 - The route left one M4 spacing violation at the west pin edge of
   `u_return_buffer.gen_data_macro[1]` that 34 router steps with rising costs
   did not move.
-- The timing ECO on the routed database (`flow/scripts/eco.tcl`), which
-  repairs on the extraction and reroutes the changed nets and those at the
-  route's violations, stopped on r08 with signal 11 in the router's pin
-  access inside the setup repair. So none of the misses above has been
-  repaired on the routed database yet.
+- The timing ECO on the routed database (`flow/scripts/eco.tcl`) has not
+  finished on r08. Three attempts stopped in turn on a pin-access crash in
+  the setup repair, on congestion at the end of the incremental global
+  route, and on the router's own schedule, each fixed in the script. The
+  fourth repaired setup to -14.4 ps (11 endpoints) in the resizer's view,
+  but its first routing step rerouted every net instead of keeping the
+  routed wires, and was stopped (runs/r08_spread_placement.rst, section 6).
+  None of the misses above has been repaired on the routed database yet.
 - `make signoff` as one command, from a clean checkout, has not been run.
   r08 ran its steps one by one from an empty build folder: `make flow-all`,
   the whole sign-off run and the project's own checks.
