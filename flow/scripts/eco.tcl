@@ -194,14 +194,17 @@ proc route_args { } {
 
 # The router's own schedule follows its first pass with two passes that
 # rip up every net in each window, over the whole die. As in the route
-# stage (route_chunk.tcl), single steps after the first rip up only the
-# nets at a violation, with costs that double every seven steps. Note that
-# this first step, unlike the router's own first pass, reroutes the wires it
-# is given: on r08 it had 53,613 violations at 60% of the die, where the
-# router's own pass had 8,129.
+# stage (route_chunk.tcl), the steps after the first rip up only the nets at
+# a violation, with costs that double every seven steps. The first step has
+# the settings of the router's own first pass on a routed database, in its
+# incremental mode (ripup mode 3): it routes the nets without wires and
+# keeps every other wire. On the platform's gcd example, with every tenth
+# signal net's wires destroyed, it gave exactly the violations of the
+# router's own first pass (49). With ripup mode 1 instead, the first step
+# rerouted the whole block (53,613 violations at 60% of the die on r08).
 proc route { } {
   detailed_route {*}[route_args] -single_step_dr
-  drt::step_dr 7 0 3 8 0 8 0.95 1 true
+  drt::step_dr 7 0 3 8 0 8 0.95 3 true
   set left [detailed_route_num_drvs]
   utl::info FLW 980 "ECO route: first step, $left violations"
   set step 0
