@@ -137,14 +137,16 @@ set x [expr { $core_x0 + $channel }]
 set return_0 [place_macro [lindex $return_buffer 0] $x $north_y]
 set x [expr { $x + $ram_width + $channel }]
 set return_1 [place_macro [lindex $return_buffer 1] $x $north_y]
-# The 64x28 is too short to meet the core's M6 straps by chance, and its own
-# M5 straps reach the mesh only through them. It is centred on the highest M6
-# pair that fits (offset and pitch as in pdn.tcl).
-set m6_offset 2.7
-set m6_pitch 10.8
-set m6_pair 0.672
-set pair [expr { floor(($core_y1 - $core_y0 - $m6_offset - ($status_height + $m6_pair) / 2) / $m6_pitch) }]
-set y [expr { $core_y0 + $m6_offset + $pair * $m6_pitch + $m6_pair / 2 - $status_height / 2 }]
+# The 64x28 draws its whole current through the grid over it. Fed from a
+# core M6 strap pair alone, its supply pin dropped 5.6% (r08), since the
+# current crossed up to 10 um of M6 from the nearest M7 straps. It is centred
+# on the highest M8 pair that fits (offset, spacing and pitch as in pdn.tcl),
+# so that the M7 straps of its own grid join the mesh right above it.
+set m8_offset 5.4
+set m8_pitch 21.6
+set m8_pair_centre [expr { $m8_offset + (1.6 + 1.6) / 2 }]
+set pair [expr { floor(($core_y1 - $core_y0 - $m8_pair_centre - $status_height / 2) / $m8_pitch) }]
+set y [expr { $core_y0 + $m8_pair_centre + $pair * $m8_pitch - $status_height / 2 }]
 set x [expr { $x + $ram_width + $small_channel }]
 set status [place_macro $return_status $x $y]
 
