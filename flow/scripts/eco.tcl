@@ -218,6 +218,49 @@ proc route { } {
   drt::step_end
 }
 
+# On r09 the router stopped in its second repair step with DRT-1231 on a
+# flop's D pin, a net the repair had not touched: the wires routed around it
+# left its pin no access point. The error names the pin only in the log, so
+# the step's own log is read for it. That net's wires are destroyed too, and
+# the route runs again from its first step, which keeps every other wire.
+# This retry has not yet run on the block.
+proc route_retrying { } {
+  set log ""
+  if { [info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)] } {
+    set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  }
+  set seen {}
+  for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
+    if { ![catch { route } message] } {
+      return
+    }
+    # The failed step leaves the router's single-step session open.
+    catch { drt::step_end }
+    if { ![string match "*DRT-1231*" $message] || $log eq "" || ![file exists $log] } {
+      error $message
+    }
+    set in [open $log]
+    set text [read $in]
+    close $in
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    set pin [lindex $pins end]
+    set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+    set inst [[block] findInst $inst_name]
+    if { $pin eq "" || $inst eq "NULL" || $inst eq {} || $pin in $seen } {
+      error $message
+    }
+    lappend seen $pin
+    set iterm [$inst findITerm [string range $pin [expr { [string last / $pin] + 1 }] end]]
+    set net [$iterm getNet]
+    utl::warn FLW 987 "ECO route: DRT-1231 at $pin, attempt $attempt; the wires of [$net getName] are destroyed and the route runs again"
+    set wire [$net getWire]
+    if { $wire ne "NULL" && $wire ne {} } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  error "ECO route: DRT-1231 after 5 attempts"
+}
+
 }
 
 # =============================================================================
@@ -322,9 +365,9 @@ switch -- $step {
         }
       }
     }
-    eco::route
+    eco::route_retrying
     if { [repair_antennas] } {
-      eco::route
+      eco::route_retrying
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
