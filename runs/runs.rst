@@ -28,6 +28,7 @@ r05b   7e8a5db    clock tree [7]_     +0.74     0.0       +10.0   n/a       n/a 
 r06    83a9546    detailed route [8]_ +0.81     0.0       +7.9    0         n/a    87,804 [3]_ n/a
 r07    c7045c8    global route [9]_   +0.70     0.0       +7.6    0         n/a    82,833 [3]_ n/a
 r08    f7712da    sign-off [10]_      -70.4     -8.651    -1.0    0         1      80,904      12,425
+r09    a3171fd    sign-off [11]_      -59.3     -4.342    -4.5    0         0      79,848      12,320
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -66,6 +67,11 @@ r08    f7712da    sign-off [10]_      -70.4     -8.651    -1.0    0         1   
    sign-off's, on the routed extraction; DRC is the route's count (one M4
    spacing violation); cells are the final standard cells without taps and
    fill, and the area is sign-off's cell area.
+.. [11] ``make signoff THREADS=8`` on a clean clone of a3171fd (ECO route
+   step in incremental mode, status SRAM grid). Its timing ECO stopped on
+   DRT-1231 in its route, so the figures are those of the routed database
+   without the repair, finished and signed off afterwards with the ECO set
+   to keep it (see the record). IR drop 2.25%, no route or DRC violation.
 
 2 Records
 =========
@@ -83,3 +89,6 @@ r08    f7712da    sign-off [10]_      -70.4     -8.651    -1.0    0         1   
   hold repair, and the detailed route in chunks.
 * ``r08_spread_placement.rst``: lower placement density and padding, the route in
   single router steps, the first GDS and the first whole sign-off run.
+* ``r09_make_signoff.rst``: the first ``make signoff`` from a clean checkout,
+  the ECO's incremental first route step and DRT-1231, and the status SRAM's
+  own supply grid.
