@@ -219,7 +219,7 @@ scan-shift-fails:
 	  echo "scan-shift-fails: the simulation passed a mis-ordered chain"; exit 1; \
 	fi
 	@tail -5 build/scan_shift_fails.log
-	@grep -q "^FAIL scan-shift" build/scan_shift_fails.log || \
+	@grep -q "^scan_shift: chain 5: .* hold another position's bit" build/scan_shift_fails.log || \
 	  { echo "scan-shift-fails: the simulation failed for another reason"; exit 1; }
 
 SLVT_DB      ?= $(FLOW_RESULTS)/6_final.odb
@@ -235,6 +235,8 @@ slvt-fails:
 	  cat build/slvt_fails.log; echo "slvt-fails: a share above 1% passed"; exit 1; \
 	fi
 	@tail -2 build/slvt_fails.log
+	@grep -q "^FAIL slvt: [0-9.]*% SLVT of [0-9]* cells (limit 1%)" build/slvt_fails.log || \
+	  { echo "slvt-fails: the check failed for another reason"; exit 1; }
 
 # Scripted registers within 1 um of their sites after routing (at least 95%)
 SLICE_DB     ?= $(FLOW_RESULTS)/6_final.odb

@@ -164,7 +164,10 @@ input. Two bad-input steps, scan-shift-fails and slvt-fails, also passed,
 but only because the missing final database made their checks fail: neither
 tells that failure from the one it is meant to see (slvt-fails does not
 read the reason, and scan-shift-fails accepts any line that starts with
-``FAIL scan-shift``). That weakness is listed in the README.
+``FAIL scan-shift``). Each now requires the failure it looks for: a share
+over the limit, and a flop of chain 5 holding another position's bit. Each
+was then seen to fail with a missing database or netlist, and to pass on its
+real bad input with r09's final database.
 
 ``flow/scripts/eco.tcl`` now catches DRT-1231, reads the pin from the
 step's log, destroys that net's wires too and runs the route again from its

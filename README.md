@@ -71,7 +71,11 @@ saves a database per chunk (r09 routed with no violation), the status SRAM's
 own supply grid (IR drop 2.25%), whole sign-off runs (r08, r09), and the
 project's own checks (floorplan and chains, four-state reset check, scan
 shift simulation, SLVT share, slice measure), each seen to fail on a bad
-input and each passing on r09's final database.
+input and each passing on r09's final database. In r09's `make signoff`,
+`slvt-fails` and `scan-shift-fails` passed only because the final database
+was missing; each now requires the failure it looks for (a share over the
+limit, a flop holding another position's bit), and each was seen to reject
+a missing input and to pass on its real bad input.
 
 Open, each miss listed in `signoff/pending`:
 
@@ -92,9 +96,6 @@ Open, each miss listed in `signoff/pending`:
   trees, whose leaf buffers stand up to 53 um from their flops (r08's final
   database); moving those buffers to their flops before balancing is the
   next change, not yet made.
-- Two bad-input checks, `slvt-fails` and `scan-shift-fails`, pass when the
-  final database is missing, since they do not tell that failure from the
-  one they look for (seen in r09's `make signoff`).
 - Three mutants survive that no test can reach (listed in
   doc/specification.rst, section 17): a division step used only to rebuild
   the check symbol, which feeds no output, the `configured` term of the flag,
