@@ -217,9 +217,10 @@ DRC pass. The recorded figures (runs/signoff.csv): 12,320 um2 of cells,
 948,683 um of wire, 66.0 mW, line interval 2.0 cycles and latency 14
 cycles. The cells are 79,848 without taps and fill.
 
-signoff/pending now holds rows for these misses only; a partial run
-(``--only slack,electrical,clocks,ir,routing``) on the same database
-checked them (section 10).
+signoff/pending now holds rows for these misses only. A partial run
+(``--only slack,electrical,clocks,ir,routing``) on the same database with
+the new rows gave SIGNOFF PARTIAL: ir and routing pass, and slack,
+electrical and clocks are OPEN, each miss under its row.
 
 9 The project's own checks
 ==========================
