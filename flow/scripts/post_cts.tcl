@@ -121,6 +121,73 @@ proc insert_delay { input } {
 }
 
 # =============================================================================
+# Leaf drivers
+# =============================================================================
+
+# The global router keeps only the clock nets that drive other clock cells
+# on the clock layers (M4 and up); a net that reaches a flop is routed like a
+# signal. The tree builder left the leaf buffers of the gated input entries
+# about 60 um from their flops, beside the clock gates, so those leaf nets
+# ran on M2 and M3 and reached 90 ps of slew at TT (runs/r09). Each leaf
+# driver more than 15 um from the centroid of its flops moves there, with the
+# tree builder's dummy loads on its net; the long wire is then its input
+# net, which drives only that buffer and is routed on the clock layers.
+proc move_leaf_drivers { } {
+  variable block
+  set moved 0
+  set far 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver {}
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $inst
+        continue
+      }
+      if { [string match clkload* [$inst getName]] } {
+        lappend loads $inst
+        continue
+      }
+      set master [$inst getMaster]
+      if { [$master isSequential] && ![string match ICG* [$master getName]] } {
+        set leaf 1
+      }
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if { !$leaf || $driver eq {} || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set center_x [expr { $sum_x / $count }]
+    set center_y [expr { $sum_y / $count }]
+    lassign [$driver getLocation] x y
+    set distance [expr { double(abs($center_x - $x) + abs($center_y - $y)) / $dbu }]
+    if { $distance <= 15.0 } {
+      continue
+    }
+    set far [expr { max($far, $distance) }]
+    foreach inst [concat [list $driver] $loads] {
+      $inst setLocation $center_x $center_y
+    }
+    incr moved
+  }
+  utl::info FLW 954 [format "Leaf clock drivers moved to their flops: %d (farthest %.1f um)" $moved $far]
+}
+move_leaf_drivers
+estimate_parasitics -placement
+
+# =============================================================================
 # SRAM clock buffers
 # =============================================================================
 
