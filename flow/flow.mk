@@ -36,7 +36,7 @@ FLOW_ORFS_LATE  = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $(FL
 
 # Arguments that each stage's hash covers
 $(foreach stage,synth floorplan place-gp place scan,$(eval FLOW_ARGS_$(stage) = $$(FLOW_ORFS_ARGS)))
-$(foreach stage,cts grt route eco finish,$(eval FLOW_ARGS_$(stage) = $$(FLOW_LATE_ARGS)))
+$(foreach stage,cts grt route eco trim finish,$(eval FLOW_ARGS_$(stage) = $$(FLOW_LATE_ARGS)))
 
 FLOW_SOURCES   := $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -59,7 +59,8 @@ FLOW_CTS_INPUTS     = $(FLOW_STAMPS)/scan flow/scripts/pre_cts.tcl flow/scripts/
 FLOW_GRT_INPUTS     = $(FLOW_STAMPS)/cts flow/scripts/pre_grt.tcl
 FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/grt flow/scripts/route_chunk.tcl flow/scripts/route_chunks.sh
 FLOW_ECO_INPUTS     = $(FLOW_STAMPS)/route flow/scripts/eco.tcl
-FLOW_FINISH_INPUTS  = $(FLOW_STAMPS)/eco
+FLOW_TRIM_INPUTS    = $(FLOW_STAMPS)/eco flow/scripts/clock_trim.tcl
+FLOW_FINISH_INPUTS  = $(FLOW_STAMPS)/trim
 
 # -----------------------------------------------------------------------------
 # Stage runner
@@ -96,7 +97,7 @@ endef
 # -----------------------------------------------------------------------------
 
 .PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-scan flow-cts flow-grt flow-route \
-        flow-eco flow-all flow-timing flow-slices flow-skew
+        flow-eco flow-trim flow-all flow-timing flow-slices flow-skew
 
 flow-synth:
 	$(call flow-stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,Floorplan,\
@@ -194,7 +195,23 @@ flow-eco: flow-route
 	  cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb && \
 	  cp $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/5_route.sdc)
 
-flow-all: flow-eco
+# The clock spread trim swaps clock cells to their SLVT twins on the ECO's
+# database (clock_trim.tcl): the plan step extracts and chooses the swaps,
+# the apply step makes them on a database read afresh. Its result replaces
+# 5_route.odb for the finishing stage.
+FLOW_TRIM_RUN = $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl
+
+flow-trim: flow-eco
+	$(call flow-stage,trim,$(FLOW_TRIM_INPUTS),$(FLOW_RESULTS)/5_6_trim.odb,end of file,\
+	  rm -f $(FLOW_RESULTS)/5_6_trim.odb $(FLOW_RESULTS)/5_6_trim.swaps && \
+	  $(FLOW_TRIM_RUN) TRIM_STEP=plan RUN_LOG_NAME_STEM=5_6_trim_plan && \
+	  test -f $(FLOW_RESULTS)/5_6_trim.swaps && \
+	  $(FLOW_TRIM_RUN) TRIM_STEP=apply RUN_LOG_NAME_STEM=5_6_trim_apply && \
+	  test -f $(FLOW_RESULTS)/5_6_trim.odb && \
+	  cp $(FLOW_RESULTS)/5_6_trim.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/5_6_trim.sdc $(FLOW_RESULTS)/5_route.sdc)
+
+flow-all: flow-trim
 	$(call flow-stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,end of file,\
 	  $(FLOW_ORFS_LATE) do-finish && $(FLOW_ORFS_LATE) do-gds)
 
