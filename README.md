@@ -137,8 +137,8 @@ and the mutants. Other targets: `make model` (Murphi models, outside CI),
 `make picture`, `make route-picture`, `make xcheck`, `make scan-shift`, `make slvt`, `make slices`,
 `make flow-skew`, and `make signoff THREADS=8`, which rebuilds the block from
 an empty build folder to GDS (flow stages on six to twelve threads, with the
-timing ECO on the routed database, `make flow-eco`, before the finishing
-stage), runs the whole sign-off on THREADS threads and every check of the
+timing ECO on the routed database, `make flow-eco`, and the clock spread
+trim, `make flow-trim`, before the finishing stage), runs the whole sign-off on THREADS threads and every check of the
 project's own (listed in the Makefile above `SIGNOFF_STEPS`); about 3.5
 hours (r09 took 200 minutes in all, its ECO stopped). The ECO's triggers can be
 set with ECO_SETUP_TRIGGER and ECO_HOLD_TRIGGER (ps) in the environment. The block
