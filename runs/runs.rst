@@ -92,3 +92,7 @@ r09    a3171fd    sign-off [11]_      -59.3     -4.342    -4.5    0         0   
 * ``r09_make_signoff.rst``: the first ``make signoff`` from a clean checkout,
   the ECO's incremental first route step and DRT-1231, and the status SRAM's
   own supply grid.
+* ``r10_make_signoff.rst``: ``make signoff`` from a clean checkout reaching GDS
+  as one command, with leaf clock drivers moved to their flops, the timing
+  ECO applied and the clock spread trim; SIGNOFF OPEN on setup at SS and data
+  slew.
