@@ -86,3 +86,10 @@ max    = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 16
+
+# Outline at RTL freeze: 2:1, long edge south, 52% starting utilization of
+# the frozen RTL's synthesized cells, scan growth and macros
+# (263.52 x 131.76 um core, 265.68 x 133.92 um die)
+[[goal]]
+figure = "die_area_um2"
+max    = 35580
