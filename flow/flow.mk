@@ -36,7 +36,7 @@ FLOW_ORFS_LATE  = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $(FL
 
 # Arguments that each stage's hash covers
 $(foreach stage,synth floorplan place-gp place scan,$(eval FLOW_ARGS_$(stage) = $$(FLOW_ORFS_ARGS)))
-$(foreach stage,cts grt route eco trim finish,$(eval FLOW_ARGS_$(stage) = $$(FLOW_LATE_ARGS)))
+$(foreach stage,cts grt route trim finish,$(eval FLOW_ARGS_$(stage) = $$(FLOW_LATE_ARGS)))
 
 FLOW_SOURCES   := $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -58,7 +58,7 @@ FLOW_SCAN_INPUTS    = $(FLOW_STAMPS)/place flow/scripts/scan_stitch.tcl
 FLOW_CTS_INPUTS     = $(FLOW_STAMPS)/scan flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 FLOW_GRT_INPUTS     = $(FLOW_STAMPS)/cts flow/scripts/pre_grt.tcl
 FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/grt flow/scripts/route_chunk.tcl flow/scripts/route_chunks.sh
-FLOW_ECO_INPUTS     = $(FLOW_STAMPS)/route flow/scripts/eco.tcl
+FLOW_ECO_INPUTS     = $(FLOW_STAMPS)/route flow/scripts/eco.tcl flow/scripts/eco_loop.sh
 FLOW_TRIM_INPUTS    = $(FLOW_STAMPS)/eco flow/scripts/clock_trim.tcl
 FLOW_FINISH_INPUTS  = $(FLOW_STAMPS)/trim
 
@@ -169,12 +169,14 @@ flow-route: flow-grt
 	  $(FLOW_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The timing ECO reads a copy of the routed database, 5_4_routed.odb, taken
-# whenever the route stage has a new result. eco.tcl renames the nets that
-# share a cell's name, judges the database on extracted parasitics and
-# repairs it only when setup or hold misses its margin. Its result replaces
-# 5_route.odb for the finishing stage. A step's log ends in a
-# pipe, so each step is judged by the file that it writes.
-FLOW_ECO_RUN = $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+# whenever the route stage has a new result. eco_loop.sh judges it on its
+# extraction and, when setup, hold or slew misses, runs passes of SLVT swaps
+# (exact, no wire moves) and of repair with a reroute, until it is clean,
+# a pass gains nothing or FLOW_ECO_PASSES have run. Its result replaces
+# 5_route.odb for the finishing stage.
+FLOW_ECO_RUN    = $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+FLOW_ECO_PASSES = 3
+FLOW_ARGS_eco   = $(FLOW_LATE_ARGS) ECO_PASSES=$(FLOW_ECO_PASSES)
 
 flow-eco: flow-route
 	@cmp -s $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.eco_base 2>/dev/null || { \
@@ -183,14 +185,7 @@ flow-eco: flow-route
 	  cp $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.eco_base; }
 	$(call flow-stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_5_eco.odb,end of file,\
 	  rm -f $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/5_4_eco.decision && \
-	  $(FLOW_ECO_RUN) ECO_STEP=judge RUN_LOG_NAME_STEM=5_4_eco_judge && \
-	  test -f $(FLOW_RESULTS)/5_4_eco.decision && \
-	  if [ "$$(cat $(FLOW_RESULTS)/5_4_eco.decision)" = repair ]; then \
-	    rm -f $(FLOW_RESULTS)/5_5_eco.odb && \
-	    $(FLOW_ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco_repair && \
-	    test -f $(FLOW_RESULTS)/5_5_eco.odb && \
-	    $(FLOW_ECO_RUN) ECO_STEP=report RUN_LOG_NAME_STEM=5_4_eco_report; \
-	  fi && \
+	  bash flow/scripts/eco_loop.sh $(FLOW_RESULTS) $(FLOW_ECO_PASSES) $(FLOW_ECO_RUN) && \
 	  test -f $(FLOW_RESULTS)/5_5_eco.odb && \
 	  cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb && \
 	  cp $(FLOW_RESULTS)/5_5_eco.sdc $(FLOW_RESULTS)/5_route.sdc)

@@ -3,7 +3,8 @@
 # Timing ECO on the routed database
 # -----------------------------------------------------------------------------
 #
-# flow.mk runs this script up to three times, each a step named by ECO_STEP:
+# eco_loop.sh runs this script once per step, each named by ECO_STEP. The
+# current state is 5_5_eco.odb with its extraction 5_5_eco.spef.
 #
 #   judge   reads the routed database (5_4_routed.odb, a copy of the route
 #           stage's result), renames the nets that share a cell's name and
@@ -13,15 +14,20 @@
 #           violations (route_chunks.state names its last chunk), or when
 #           it left more than ECO_ROUTE_LIMIT, else "repair". The
 #           extraction is kept as 5_4_routed.spef.
-#   repair  reads the routed database again, renames the same nets, removes
-#           the fill, runs the flow's global route again (the resizer needs
-#           the router's state, which a database read from disk lacks),
-#           repairs slew and capacitance, setup to 3 ps and hold to 10 ps
-#           on the judge's extraction, legalizes the new and resized cells with every other
-#           cell locked, removes the wires of each net whose pins changed or
-#           moved, routes again (the router keeps every other wire), repairs
-#           antennas, puts the fill back and writes 5_5_eco.odb.
-#   report  extracts 5_5_eco.odb and reports its slacks.
+#   vt      swaps LVT cells on the setup paths under the margin, and the LVT
+#           drivers of nets over their slew limit, to their SLVT twins, on
+#           the current extraction. No wire moves, so the timing it reports
+#           is the extraction's. It writes 5_4_eco.decision again.
+#   repair  removes the fill, runs the flow's global route again (the
+#           resizer needs the router's state, which a database read from
+#           disk lacks), repairs slew and capacitance, setup to the margin
+#           and hold to 10 ps on the current extraction, legalizes the new
+#           and resized cells with every other cell locked, removes the
+#           wires of each net whose pins changed or moved, routes again (the
+#           router keeps every other wire), repairs antennas and puts the
+#           fill back. The resizer's own figures go to 5_4_eco.estimate.
+#   report  extracts the current database, writes 5_5_eco.spef and
+#           5_4_eco.figures.
 #
 # Extraction drops the router's patches from the database in memory, so no
 # step writes a database after extracting it.
@@ -78,12 +84,18 @@ proc pins_of { net } {
   return [lsort $pins]
 }
 
-# Per instance its master, location and orientation; per signal net its pins
+# The LVT and SLVT twins of a cell differ only in their implant layers, so a
+# swap between them leaves its wires and its place valid.
+proc footprint { master } {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] {_ASAP7_75t}]
+}
+
+# Per instance its footprint, location and orientation; per signal net its pins
 proc snapshot { } {
   set state [dict create inst {} net {}]
   foreach inst [[block] getInsts] {
     dict set state inst [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
   }
   foreach net [[block] getNets] {
     if { [signal_net $net] } {
@@ -100,7 +112,7 @@ proc changed_nets { before } {
   set changed [dict create]
   foreach inst [[block] getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set now [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
     if { ![dict exists $insts $name] || [dict get $insts $name] ne $now } {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -121,7 +133,7 @@ proc changed_nets { before } {
   return [dict keys $changed]
 }
 
-# Locks each placed cell that kept its master, so that only new and resized
+# Locks each placed cell that kept its footprint, so that only new and resized
 # cells move in legalization; returns the locked cells.
 proc lock_unchanged { before } {
   set insts [dict get $before inst]
@@ -129,7 +141,7 @@ proc lock_unchanged { before } {
   foreach inst [[block] getInsts] {
     set name [$inst getName]
     if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $insts $name]
-         && [lindex [dict get $insts $name] 0] eq [[$inst getMaster] getName] } {
+         && [lindex [dict get $insts $name] 0] eq [footprint [$inst getMaster]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -261,6 +273,117 @@ proc route_retrying { } {
   error "ECO route: DRT-1231 after 5 attempts"
 }
 
+
+# =============================================================================
+# Threshold-voltage swaps
+# =============================================================================
+
+proc faster_master { inst } {
+  set name [[$inst getMaster] getName]
+  if { ![string match *_ASAP7_75t_L $name] } {
+    return NULL
+  }
+  return [[ord::get_db] findMaster [regsub {_75t_L$} $name {_75t_SL}]]
+}
+
+proc swap { inst master made_name } {
+  upvar $made_name made
+  dict set made [$inst getName] [list $inst [$inst getMaster]]
+  $inst swapMaster $master
+}
+
+# Every LVT cell that drives a pin of a setup path under the margin becomes
+# its SLVT twin
+proc swap_setup_paths { margin made_name } {
+  upvar $made_name made
+  set count 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                 -slack_max $margin] {
+    foreach pin [[$end path] pins] {
+      if { [sta::pin_direction $pin] ne "output" || [$pin is_top_level_port] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { [dict exists $made [$inst getName]] } {
+        continue
+      }
+      set master [faster_master $inst]
+      if { $master ne "NULL" } {
+        swap $inst $master made
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Undoes this round's swaps on hold paths under the floor; returns how many
+proc undo_on_hold_paths { floor round_name } {
+  upvar $round_name round
+  set undone 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                 -slack_max $floor] {
+    foreach pin [[$end path] pins] {
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      if { [dict exists $round $name] } {
+        lassign [dict get $round $name] inst master
+        $inst swapMaster $master
+        dict unset round $name
+        incr undone
+      }
+    }
+  }
+  return $undone
+}
+
+# Pins over their slew limit at any corner, from the timer's report
+proc slew_violations { } {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line all pin] } {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The LVT driver of each net with a pin over its slew limit becomes its
+# SLVT twin, which drives harder from the same footprint
+proc swap_slew_drivers { made_name } {
+  upvar $made_name made
+  set count 0
+  foreach name [slew_violations] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq {} } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      set master [faster_master $inst]
+      if { $master ne "NULL" && ![dict exists $made [$inst getName]] } {
+        swap $inst $master made
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc worst { } {
+  return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+proc write_lines { file lines } {
+  set out [open $::env(RESULTS_DIR)/$file.tmp w]
+  puts $out [join $lines "\n"]
+  close $out
+  file rename -force $::env(RESULTS_DIR)/$file.tmp $::env(RESULTS_DIR)/$file
+}
+
 }
 
 # =============================================================================
@@ -295,9 +418,8 @@ switch -- $step {
       $decision $setup_trigger $hold_trigger]
   }
   repair {
-    load_design 5_4_routed.odb 5_4_routed.sdc
+    load_design 5_5_eco.odb 5_5_eco.sdc
     set_propagated_clock [all_clocks]
-    eco::rename_clashing_nets
     set before [eco::snapshot]
 
     # As in the flow's global route: the cells that repair may not use and
@@ -319,11 +441,15 @@ switch -- $step {
     global_route -start_incremental
     estimate_parasitics -global_routing
 
-    # Repair reads the judge's extraction, since on r08 the routed clock
-    # arrivals put setup 65 ps below the global-route estimate. Nets that
-    # repair changes are estimated from the global route again.
-    read_spef $::env(RESULTS_DIR)/5_4_routed.spef
-    repair_design
+    # Repair reads the last extraction of this database, since on r08 the
+    # routed clock arrivals put setup 65 ps below the global-route estimate.
+    # Nets that repair changes are estimated from the global route again.
+    read_spef $::env(RESULTS_DIR)/5_5_eco.spef
+
+    # Routed wires of repaired nets come out longer than their global-route
+    # estimate (r10 left 3 pins over 0.32 ns at SS), so slew and capacitance
+    # are repaired 10% inside their limits.
+    repair_design -slew_margin 10 -cap_margin 10
     # Removing a buffer deletes a net whose wires the router's pin access
     # still holds: on r08 the setup repair stopped there with signal 11.
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
@@ -332,6 +458,8 @@ switch -- $step {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_cells
+    lassign [eco::figures "repair, estimated"] setup hold
+    eco::write_lines 5_4_eco.estimate [list $setup $hold]
 
     # Cells that kept their masters keep their places; repair's new and
     # resized cells are legalized around them. Where that finds no room, the
@@ -382,12 +510,71 @@ switch -- $step {
     load_design 5_5_eco.odb 5_5_eco.sdc
     set_propagated_clock [all_clocks]
     eco::extract $::env(RESULTS_DIR)/5_5_eco.spef
-    lassign [eco::figures "after repair"] setup hold
+    lassign [eco::figures extracted] setup hold
+    eco::write_lines 5_4_eco.figures [list $setup $hold]
     if { $setup < $setup_trigger || $hold < $hold_trigger } {
-      utl::warn FLW 973 "ECO: setup or hold is still under its trigger after one repair"
+      utl::warn FLW 973 "ECO: setup or hold is under its trigger on the extraction"
     }
   }
+  vt {
+    load_design 5_5_eco.odb 5_5_eco.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(RESULTS_DIR)/5_5_eco.spef
+    lassign [eco::figures "before swaps"] setup hold
+    set hold_floor [expr { min($hold, $hold_trigger) }]
+
+    # A swap leaves every wire in place, so the extraction stays exact and
+    # each round is timed as sign-off will time it. Swaps that take a hold
+    # path under its floor are undone.
+    set made [dict create]
+    for { set round 1 } { $round <= 12 } { incr round } {
+      set fresh [dict create]
+      set count [eco::swap_setup_paths $setup_margin fresh]
+      if { $count == 0 } {
+        break
+      }
+      set undone 0
+      for { set tries 0 } { $tries < 4 && [lindex [eco::worst] 1] < $hold_floor - 0.1 } { incr tries } {
+        incr undone [eco::undo_on_hold_paths $hold_floor fresh]
+      }
+      lassign [eco::worst] now_setup now_hold
+      if { $now_hold < $hold_floor - 0.1 } {
+        dict for {name entry} $fresh {
+          lassign $entry inst master
+          $inst swapMaster $master
+        }
+        utl::info FLW 955 [format "ECO swap round %d undone: hold %.1f ps under its floor %.1f ps" \
+          $round $now_hold $hold_floor]
+        break
+      }
+      set made [dict merge $made $fresh]
+      utl::info FLW 956 [format "ECO swap round %d: %d cells to SLVT, %d undone for hold; setup %.1f ps, hold %.1f ps" \
+        $round $count $undone $now_setup $now_hold]
+      if { $now_setup >= $setup_margin || $now_setup <= $setup + 0.05 } {
+        break
+      }
+      set setup $now_setup
+    }
+    set slew_swaps [eco::swap_slew_drivers made]
+    set slew_left [llength [eco::slew_violations]]
+    utl::info FLW 957 "ECO swaps: [dict size $made] cells to SLVT, $slew_swaps of them slew drivers; $slew_left pins over their slew limit"
+    lassign [eco::figures "after swaps"] setup hold
+
+    set lines {}
+    dict for {name entry} $made {
+      lappend lines "$name [[[lindex $entry 0] getMaster] getName]"
+    }
+    eco::write_lines 5_4_eco_swaps.txt $lines
+    orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
+    set decision [expr { $setup < $setup_trigger || $hold < $hold_trigger || $slew_left > 0 ? "repair" : "keep" }]
+    eco::write_lines 5_4_eco.decision [list $decision]
+    eco::write_lines 5_4_eco.figures [list $setup $hold]
+    utl::info FLW 958 [format "ECO decision after swaps: %s" $decision]
+  }
   default {
-    utl::error FLW 976 "ECO_STEP must be judge, repair or report, not '$step'"
+    utl::error FLW 976 "ECO_STEP must be judge, vt, repair or report, not '$step'"
   }
 }
+
+eco::write_lines 5_4_eco.step [list $step]
