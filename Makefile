@@ -12,6 +12,7 @@ CONFIG      := signoff/maracayo_ckc.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # CI checks the floorplan, which holds the pins, macros, grid, taps and the
 # slice sites; every later stage is checked by make signoff.
@@ -31,7 +32,8 @@ LEGALIZED   ?= 0
 
 .PHONY: model-test model cases bench mutants lanes5 xcheck xcheck-fails early \
         floorplan-check floorplan-check-fails floorplan-check-chains floorplan-check-chains-fails coverage synth floorplan place route \
-        final ci signoff signoff-run floorplan-check-final scan-shift scan-shift-fails slvt slvt-fails slices slices-fails picture route-picture
+        final ci signoff signoff-run floorplan-check-final scan-shift scan-shift-fails slvt slvt-fails slices slices-fails picture unit-picture route-picture \
+        handoff handoff-fails handoff-compare
 
 # =============================================================================
 # Model
@@ -180,12 +182,14 @@ ci:
 # floorplan, outline and starting utilization (on the floorplan and on the
 # final database), scan chains on the stitched and the final database, the
 # LANES=5 bench, the four-state reset check, the scan shift simulation on the
-# final netlist, the slice-placement measure and the SLVT share after routing.
-# The latency and throughput figures come from the bench within signoff-run.
-# Hours on ten threads.
+# final netlist, the slice-placement measure and the SLVT share after routing,
+# and last the hand-off views with the LEF check's bad input. The latency and
+# throughput figures come from the bench within signoff-run. Hours on ten
+# threads.
 SIGNOFF_STEPS = flow-all signoff-run floorplan-check floorplan-check-fails floorplan-check-final \
                 floorplan-check-chains floorplan-check-chains-fails lanes5 xcheck xcheck-fails \
-                scan-shift scan-shift-fails slices slices-fails slvt slvt-fails
+                scan-shift scan-shift-fails slices slices-fails slvt slvt-fails \
+                handoff handoff-fails
 
 signoff:
 	rm -rf $(FLOW_WORK)
@@ -270,6 +274,17 @@ picture:
 	  $(PICTURE_DB) build/layout_boxes.txt $(FLOW_RESULTS)/slice_sites.txt
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/layout_picture.py \
 	  build/layout_boxes.txt $(PICTURE) 800
+
+# Placement coloured by unit, with the macros framed and the pins enlarged
+UNIT_PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
+UNIT_PICTURE    ?= runs/pictures/units.png
+
+unit-picture:
+	@mkdir -p build $(dir $(UNIT_PICTURE))
+	$(OPENROAD) -python -exit -no_splash flow/scripts/unit_boxes.py \
+	  $(UNIT_PICTURE_DB) build/unit_boxes.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/unit_picture.py \
+	  build/unit_boxes.txt $(UNIT_PICTURE) 900
 
 # The routed layout: the signal metals of the final GDS, with the SRAM outlines
 # from the final database
