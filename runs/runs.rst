@@ -29,6 +29,7 @@ r06    83a9546    detailed route [8]_ +0.81     0.0       +7.9    0         n/a 
 r07    c7045c8    global route [9]_   +0.70     0.0       +7.6    0         n/a    82,833 [3]_ n/a
 r08    f7712da    sign-off [10]_      -70.4     -8.651    -1.0    0         1      80,904      12,425
 r09    a3171fd    sign-off [11]_      -59.3     -4.342    -4.5    0         0      79,848      12,320
+r10    a652d54    sign-off [12]_      -32.2     -1.005    +8.2    0         0      80,152      12,356
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -72,6 +73,11 @@ r09    a3171fd    sign-off [11]_      -59.3     -4.342    -4.5    0         0   
    DRT-1231 in its route, so the figures are those of the routed database
    without the repair, finished and signed off afterwards with the ECO set
    to keep it (see the record). IR drop 2.25%, no route or DRC violation.
+.. [12] ``make signoff THREADS=8`` on a clean clone of a652d54 (leaf clock
+   drivers moved to their flops, clock spread trim). The timing ECO
+   repaired once and rerouted 1,298 nets with no violation. Slacks are
+   sign-off's, with signoff/pending rewritten for r10 (SIGNOFF OPEN on
+   setup at SS and data slew, see the record).
 
 2 Records
 =========
