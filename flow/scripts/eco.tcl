@@ -35,11 +35,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Slacks in the libraries' unit (ps). A repair runs when setup or hold is
-# under its trigger, which leaves 2 ps for the difference between this
-# extraction and sign-off's. It then repairs setup to 3 ps and hold to the
-# 10 ps of the tree stage.
-set setup_trigger [expr { [info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SETUP_TRIGGER) : 2 }]
-set hold_trigger  [expr { [info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : 2 }]
+# under its trigger of 1 ps. This extraction is sign-off's to the byte (r10),
+# so the trigger covers only the timer's rounding between sessions. A repair
+# aims at 3 ps of setup and at the 10 ps of hold of the tree stage.
+set setup_trigger [expr { [info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SETUP_TRIGGER) : 1 }]
+set hold_trigger  [expr { [info exists ::env(ECO_HOLD_TRIGGER)] ? $::env(ECO_HOLD_TRIGGER) : 1 }]
 set setup_margin  [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3 }]
 set hold_margin   [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10 }]
 set route_limit   [expr { [info exists ::env(ECO_ROUTE_LIMIT)] ? $::env(ECO_ROUTE_LIMIT) : 50 }]
@@ -317,6 +317,39 @@ proc swap_setup_paths { margin made_name } {
   return $count
 }
 
+proc slower_master { inst } {
+  set name [[$inst getMaster] getName]
+  if { ![string match *_ASAP7_75t_SL $name] } {
+    return NULL
+  }
+  return [[ord::get_db] findMaster [regsub {_75t_SL$} $name {_75t_L}]]
+}
+
+# Every SLVT cell on a hold path under the floor becomes its LVT twin when
+# each path through it has setup slack to spare
+proc swap_hold_paths { floor setup_room made_name } {
+  upvar $made_name made
+  set count 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                 -slack_max $floor] {
+    foreach pin [[$end path] pins] {
+      if { [sta::pin_direction $pin] ne "output" || [$pin is_top_level_port] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { [dict exists $made [$inst getName]] || [get_property $pin slack_max] < $setup_room } {
+        continue
+      }
+      set master [slower_master $inst]
+      if { $master ne "NULL" } {
+        swap $inst $master made
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Undoes this round's swaps on hold paths under the floor; returns how many
 proc undo_on_hold_paths { floor round_name } {
   upvar $round_name round
@@ -555,9 +588,33 @@ switch -- $step {
       }
       set setup $now_setup
     }
+    # Hold paths under the trigger are slowed the same way, on cells with
+    # 20 ps of setup slack, and a round that costs setup is undone.
+    for { set round 1 } { $round <= 4 && [lindex [eco::worst] 1] < $hold_trigger } { incr round } {
+      lassign [eco::worst] setup hold
+      set fresh [dict create]
+      set count [eco::swap_hold_paths $hold_trigger 20 fresh]
+      if { $count == 0 } {
+        break
+      }
+      lassign [eco::worst] now_setup now_hold
+      if { $now_setup < min($setup, $setup_margin) - 0.1 || $now_hold <= $hold + 0.05 } {
+        dict for {name entry} $fresh {
+          lassign $entry inst master
+          $inst swapMaster $master
+        }
+        utl::info FLW 959 [format "ECO hold swap round %d undone: setup %.1f ps, hold %.1f ps" \
+          $round $now_setup $now_hold]
+        break
+      }
+      set made [dict merge $made $fresh]
+      utl::info FLW 969 [format "ECO hold swap round %d: %d cells to LVT; setup %.1f ps, hold %.1f ps" \
+        $round $count $now_setup $now_hold]
+    }
+
     set slew_swaps [eco::swap_slew_drivers made]
     set slew_left [llength [eco::slew_violations]]
-    utl::info FLW 957 "ECO swaps: [dict size $made] cells to SLVT, $slew_swaps of them slew drivers; $slew_left pins over their slew limit"
+    utl::info FLW 957 "ECO swaps: [dict size $made] cells, $slew_swaps of them slew drivers; $slew_left pins over their slew limit"
     lassign [eco::figures "after swaps"] setup hold
 
     set lines {}

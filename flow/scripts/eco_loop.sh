@@ -76,9 +76,9 @@ for pass in $(seq 1 "$passes"); do
   step report "5_4_eco_report_$pass" "$@"
   setup=$(figure 5_4_eco.figures 1)
   hold=$(figure 5_4_eco.figures 2)
-  gap=$(awk -v e="$estimate" -v s="$setup" 'BEGIN { g = e - s; printf "%.1f", g > 0 ? g : 0 }')
+  gap=$(awk -v e="$estimate" -v s="$setup" 'BEGIN { g = e - s; printf "%.1f", (g > 0 ? g : 0) }')
   log "pass $pass, repair at margin $margin ps: estimate $estimate ps, extracted setup $setup ps, hold $hold ps, gap $gap ps"
-  margin=$(awk -v g="$gap" 'BEGIN { m = 3 + g; printf "%.1f", m > 40 ? 40 : m }')
+  margin=$(awk -v g="$gap" 'BEGIN { m = 3 + g; printf "%.1f", (m > 40 ? 40 : m) }')
 done
 
 # Final figures
