@@ -293,10 +293,11 @@ proc swap { inst master made_name } {
 }
 
 # Every LVT cell that drives a pin of a setup path under the margin becomes
-# its SLVT twin
+# its SLVT twin. The cells are gathered before any swap, since a swap
+# invalidates the timer's paths.
 proc swap_setup_paths { margin made_name } {
   upvar $made_name made
-  set count 0
+  set chosen [dict create]
   foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
                  -slack_max $margin] {
     foreach pin [[$end path] pins] {
@@ -304,17 +305,15 @@ proc swap_setup_paths { margin made_name } {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if { [dict exists $made [$inst getName]] } {
-        continue
-      }
-      set master [faster_master $inst]
-      if { $master ne "NULL" } {
-        swap $inst $master made
-        incr count
+      if { ![dict exists $made [$inst getName]] && [faster_master $inst] ne "NULL" } {
+        dict set chosen [$inst getName] $inst
       }
     }
   }
-  return $count
+  dict for {name inst} $chosen {
+    swap $inst [faster_master $inst] made
+  }
+  return [dict size $chosen]
 }
 
 proc slower_master { inst } {
@@ -329,7 +328,7 @@ proc slower_master { inst } {
 # each path through it has setup slack to spare
 proc swap_hold_paths { floor setup_room made_name } {
   upvar $made_name made
-  set count 0
+  set pins [dict create]
   foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                  -slack_max $floor] {
     foreach pin [[$end path] pins] {
@@ -337,39 +336,45 @@ proc swap_hold_paths { floor setup_room made_name } {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if { [dict exists $made [$inst getName]] || [get_property $pin slack_max] < $setup_room } {
-        continue
-      }
-      set master [slower_master $inst]
-      if { $master ne "NULL" } {
-        swap $inst $master made
-        incr count
+      if { ![dict exists $made [$inst getName]] && [slower_master $inst] ne "NULL" } {
+        dict set pins [$inst getName] [list $inst [get_full_name $pin]]
       }
     }
   }
-  return $count
+  set chosen {}
+  dict for {name entry} $pins {
+    lassign $entry inst pin_name
+    if { [get_property [get_pins $pin_name] slack_max] >= $setup_room } {
+      lappend chosen $inst
+    }
+  }
+  foreach inst $chosen {
+    swap $inst [slower_master $inst] made
+  }
+  return [llength $chosen]
 }
 
 # Undoes this round's swaps on hold paths under the floor; returns how many
 proc undo_on_hold_paths { floor round_name } {
   upvar $round_name round
-  set undone 0
+  set names [dict create]
   foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                  -slack_max $floor] {
     foreach pin [[$end path] pins] {
-      if { [$pin is_top_level_port] } {
-        continue
-      }
-      set name [[sta::sta_to_db_inst [$pin instance]] getName]
-      if { [dict exists $round $name] } {
-        lassign [dict get $round $name] inst master
-        $inst swapMaster $master
-        dict unset round $name
-        incr undone
+      if { ![$pin is_top_level_port] } {
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        if { [dict exists $round $name] } {
+          dict set names $name 1
+        }
       }
     }
   }
-  return $undone
+  foreach name [dict keys $names] {
+    lassign [dict get $round $name] inst master
+    $inst swapMaster $master
+    dict unset round $name
+  }
+  return [dict size $names]
 }
 
 # Pins over their slew limit at any corner, from the timer's report
