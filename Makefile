@@ -202,7 +202,7 @@ floorplan-check-final:
 	$(MAKE) --no-print-directory floorplan-check PLACED_DB=$(FLOW_RESULTS)/6_final.odb LEGALIZED=1 CHAINS=1
 
 SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains.txt
+SCAN_CHAINS  ?= $(FLOW_RESULTS)/scan_chains_cts.txt
 
 # Icarus takes about 15 minutes on one thread for the stitched netlist of
 # 13,000 flops, because every shift cycle toggles the whole design.

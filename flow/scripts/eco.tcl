@@ -286,6 +286,17 @@ proc faster_master { inst } {
   return [[ord::get_db] findMaster [regsub {_75t_L$} $name {_75t_SL}]]
 }
 
+# A path's pins start at the clock source. Clock cells are left to the clock
+# spread trim, which swaps them by subtree (r11's swaps took 8 of them).
+proc clock_cell { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap { inst master made_name } {
   upvar $made_name made
   dict set made [$inst getName] [list $inst [$inst getMaster]]
@@ -305,7 +316,7 @@ proc swap_setup_paths { margin made_name } {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if { ![dict exists $made [$inst getName]] && [faster_master $inst] ne "NULL" } {
+      if { ![dict exists $made [$inst getName]] && [faster_master $inst] ne "NULL" && ![clock_cell $inst] } {
         dict set chosen [$inst getName] $inst
       }
     }
@@ -336,7 +347,7 @@ proc swap_hold_paths { floor setup_room made_name } {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if { ![dict exists $made [$inst getName]] && [slower_master $inst] ne "NULL" } {
+      if { ![dict exists $made [$inst getName]] && [slower_master $inst] ne "NULL" && ![clock_cell $inst] } {
         dict set pins [$inst getName] [list $inst [get_full_name $pin]]
       }
     }
@@ -402,7 +413,7 @@ proc swap_slew_drivers { made_name } {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [$driver instance]]
       set master [faster_master $inst]
-      if { $master ne "NULL" && ![dict exists $made [$inst getName]] } {
+      if { $master ne "NULL" && ![dict exists $made [$inst getName]] && ![clock_cell $inst] } {
         swap $inst $master made
         incr count
       }

@@ -550,6 +550,141 @@ report_spread [measure_groups] "clk with the SRAMs placed"
 }
 
 # =============================================================================
+# Scan order by clock leaf
+# =============================================================================
+
+# A scan hop between flops on different clock leaves sees their skew, so the
+# hold repair put a delay cell on nearly every such hop (6,737 of r10's
+# 8,623 hold cells) and on none between flops of one leaf. Each chain keeps
+# its flops and ends, and its flops are reordered so that those of one leaf
+# tend to follow each other. The first and last flops stay, because the
+# placed order ends every chain on a flop that is no synchronizer stage. The
+# new order goes to scan_chains_cts.txt.
+namespace eval scan_order {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  set chain_lines [dict create]
+  set header {}
+  set input [open $::env(RESULTS_DIR)/scan_chains.txt]
+  # Names keep their backslashes, so the lines are split, not read as lists.
+  while { [gets $input line] >= 0 } {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+      chain   {
+        dict set chains [lindex $fields 1] [list [lindex $fields 3] {}]
+        dict set chain_lines [lindex $fields 1] $line
+      }
+      flop    {
+        lassign [dict get $chains [lindex $fields 1]] clock names
+        lappend names [lindex $fields 3]
+        dict set chains [lindex $fields 1] [list $clock $names]
+      }
+      default { lappend header $line }
+    }
+  }
+  close $input
+
+  set output [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
+  puts $output [join $header "\n"]
+  set hops_before 0
+  set hops_after 0
+  set length_before 0
+  set length_after 0
+  proc distance { first second } {
+    lassign [$first getLocation] x0 y0
+    lassign [$second getLocation] x1 y1
+    return [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+  }
+  dict for {chain entry} $chains {
+    lassign $entry clock names
+    puts $output [dict get $chain_lines $chain]
+    set flops {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        utl::error FLW 947 "Scan flop $name of chain $chain is not in the database"
+      }
+      lappend flops $inst
+    }
+
+    # Greedy walk from the first flop: the next flop is the nearest one left,
+    # where a flop on another leaf counts as 10 um further away.
+    set penalty [expr { 10 * [$block getDbUnitsPerMicron] }]
+    set last [expr { [llength $flops] - 1 }]
+    set left {}
+    foreach inst [lrange $flops 1 [expr { $last - 1 }]] {
+      lassign [$inst getLocation] x y
+      lappend left [list $inst $x $y [::clock_plan::driver_of [[$inst findITerm CLK] getNet]]]
+    }
+    set here [lindex $flops 0]
+    set order [list $here]
+    lassign [$here getLocation] here_x here_y
+    set here_leaf [::clock_plan::driver_of [[$here findITerm CLK] getNet]]
+    while { [llength $left] > 0 } {
+      set best 0
+      set best_cost {}
+      set index 0
+      foreach entry $left {
+        lassign $entry inst x y leaf
+        set cost [expr { abs($x - $here_x) + abs($y - $here_y) + ($leaf eq $here_leaf ? 0 : $penalty) }]
+        if { $best_cost eq {} || $cost < $best_cost } {
+          set best $index
+          set best_cost $cost
+        }
+        incr index
+      }
+      lassign [lindex $left $best] here here_x here_y here_leaf
+      lappend order $here
+      set left [lreplace $left $best $best]
+    }
+    lappend order [lindex $flops $last]
+
+    # Rewiring from the chain's scan-in net to its scan-out buffer
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    set position 0
+    set previous_leaf {}
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if { $previous eq "NULL" } {
+        set previous [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+        $qn connect $previous
+      }
+      set leaf [::clock_plan::driver_of [[$inst findITerm CLK] getNet]]
+      if { $position > 0 && $leaf ne $previous_leaf } {
+        incr hops_after
+      }
+      set previous_leaf $leaf
+      puts $output [format "flop %2d %5d %s %s" $chain $position [$inst getName] $clock]
+      incr position
+    }
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    if { $buffer eq "NULL" } {
+      utl::error FLW 948 "No scan_out_buffer_$chain"
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $previous
+
+    for { set index 1 } { $index < [llength $flops] } { incr index } {
+      if { [::clock_plan::driver_of [[[lindex $flops $index] findITerm CLK] getNet]] ne
+           [::clock_plan::driver_of [[[lindex $flops [expr { $index - 1 }]] findITerm CLK] getNet]] } {
+        incr hops_before
+      }
+      incr length_before [distance [lindex $flops $index] [lindex $flops [expr { $index - 1 }]]]
+      incr length_after [distance [lindex $order $index] [lindex $order [expr { $index - 1 }]]]
+    }
+  }
+  close $output
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 949 [format "Scan hops between clock leaves: %d in the placed order, %d after reordering; flop-to-flop distance %.0f um before, %.0f um after" \
+    $hops_before $hops_after [expr { double($length_before) / $dbu }] [expr { double($length_after) / $dbu }]]
+}
+estimate_parasitics -placement
+
+# =============================================================================
 # Repair
 # =============================================================================
 
