@@ -4,14 +4,15 @@
 # -----------------------------------------------------------------------------
 
 import collections
+import os
 import math
 import sys
 
 import odb
 
-RESULTS = "/var/cache/buildF/flow/results/asap7/maracayo_ckc/base"
-SIGNOFF = "/var/cache/buildF/signoff_r10rec"
-WORK = "/var/cache/analysis_hold"
+RESULTS = os.environ["ANALYSIS_RESULTS"]
+SIGNOFF = os.environ["ANALYSIS_SIGNOFF"]
+WORK = os.environ["ANALYSIS_WORK"]
 
 CLASSES = ["scan-in, same leaf", "scan-in, other leaf", "scan-in from port",
            "SRAM input", "input port to flop", "flop to flop D", "other"]

@@ -4,15 +4,16 @@
 # -----------------------------------------------------------------------------
 
 import collections
+import os
 import heapq
 import re
 import sys
 
 import odb
 
-LAYOUT = "/var/cache/buildF/signoff_r10rec/layout"
-SPEF = "/var/cache/buildF/signoff_r10rec/parasitics/SS.spef"
-WORK = "/var/cache/analysis_hold"
+LAYOUT = os.environ["ANALYSIS_LAYOUT"]
+SPEF = os.environ["ANALYSIS_SPEF"]
+WORK = os.environ["ANALYSIS_WORK"]
 NETS = sys.argv[1:] or ["net14287", "net14459", "net12668"]
 
 
