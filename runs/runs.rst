@@ -30,6 +30,9 @@ r07    c7045c8    global route [9]_   +0.70     0.0       +7.6    0         n/a 
 r08    f7712da    sign-off [10]_      -70.4     -8.651    -1.0    0         1      80,904      12,425
 r09    a3171fd    sign-off [11]_      -59.3     -4.342    -4.5    0         0      79,848      12,320
 r10    a652d54    sign-off [12]_      -32.2     -1.005    +8.2    0         0      80,152      12,356
+r11    f26c1ec    sign-off [13]_      +3.4      0.0       +4.1    0         0      80,182      12,359
+r12a   0489dd9    global route [14]_  -19.6     n/a       +10.0   0         n/a    n/a         n/a
+r12c   9ca7ef1    global route [14]_  -38.5     n/a       +10.0   0         n/a    n/a         n/a
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -78,6 +81,13 @@ r10    a652d54    sign-off [12]_      -32.2     -1.005    +8.2    0         0   
    repaired once and rerouted 1,298 nets with no violation. Slacks are
    sign-off's, with signoff/pending rewritten for r10 (SIGNOFF OPEN on
    setup at SS and data slew, see the record).
+.. [13] r10's build folder from its route on, with the timing ECO in passes
+   (eco.tcl and eco_loop.sh of f26c1ec), the clock spread trim and
+   finishing. SIGNOFF PASS with signoff/pending empty. Not a run of
+   ``make signoff`` from a clean checkout (see the record).
+.. [14] Synthesis to global route only, in a build folder of its own.
+   Figures after the global-route repair, with the corrected wire model
+   (r12a) and with the scan chains reordered by clock leaf as well (r12c).
 
 2 Records
 =========
@@ -102,3 +112,7 @@ r10    a652d54    sign-off [12]_      -32.2     -1.005    +8.2    0         0   
   as one command, with leaf clock drivers moved to their flops, the timing
   ECO applied and the clock spread trim; SIGNOFF OPEN on setup at SS and data
   slew.
+* ``r11_eco_passes.rst``: the timing ECO in passes of exact SLVT swaps and
+  repair on r10's route, the traced slew nets and clock view; SIGNOFF PASS.
+* ``r12_grt_probes.rst``: the corrected wire model and the scan order by clock
+  leaf, judged at global route.

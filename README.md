@@ -9,47 +9,58 @@ hypothesis per pass, and returned corrected or poisoned. The block is hardened
 flat in ASAP7 at 1.0625 GHz (941 ps) with six fakeram macros, and is instanced
 24 times in the memory controller.
 
-![Routed layout, run r10](runs/pictures/r10_route.png)
+![Placement by unit, run r11](runs/pictures/units.png)
 
-The block is **not signed off**. Run r10 is `make signoff THREADS=8` on a
-clean checkout of commit a652d54 with an empty build folder, and it reached
-GDS as one command: the flow routed the block with no violation, the timing
-ECO repaired and rerouted the routed database, the clock spread trim ran,
-and the whole sign-off run and every check of the project's own ran on the
-final database (runs/r10_make_signoff.rst). The sign-off run within the
-command failed only on r09's stale pending rows; with signoff/pending
-rewritten for r10, the whole run on the same database gave SIGNOFF OPEN:
-26 checks pass, and slack and electrical are open under their rows. Misses,
-each in `signoff/pending`: setup at SS -32.2 ps on 104 endpoints, and data
-slew on 3 pins at SS, 1 at TT and 16 at FF (worst 0.348 ns). Hold, clock
-slew, routing, IR drop (2.25%), LVS and DRC pass, and so does every check of
-the project's own. The clk flops spread 27.7 ps at SS and 22.6 ps at FF on
-the final extraction, within the 30 ps target.
+The picture shows r11's final placement coloured by unit, with the SRAM
+macros framed and the signal pins along the south and west edges (the
+routed layout is in runs/pictures/r11_route.png).
+
+The block is **signed off on run r11**, with one reservation: r11 is not
+yet a single `make signoff` from a clean checkout. It took r10's build
+folder (a clean `make signoff` of a652d54) from its detailed route on, and
+ran the new timing ECO, the clock spread trim and finishing with the ECO
+scripts of f26c1ec, then the whole sign-off run and every check of the
+project's own on the final database. The sign-off run gave
+`SIGNOFF PASS maracayo_ckc: 28 passed` with signoff/pending empty
+(runs/r11_eco_passes.rst). The commits after f26c1ec change the wire model
+of the global route and the scan order after the tree (runs/r12), so the
+one-command run that closes the reservation must be made on the current
+commit.
 
 ## Targets and results
 
-Each figure names the run and the commit that made it.
+Each figure names the run and the commit that made it. r11's commit is the
+one of its ECO scripts, f26c1ec, on r10's route from a652d54.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, WNS >= 0 | -32.2 ps on the final extraction (104 of 28,069 endpoints, -1.005 ns); -1.3 ps in the ECO's repair before its reroute; -11.2 ps after global-route repair | r10, sign-off run on a652d54 |
-| Hold at SS and FF | >= 0 | met at every corner, worst +8.2 ps (final extraction) | r10, sign-off run on a652d54 |
-| Clock skew over the clk flops | 30 ps at SS | 27.7 ps at SS and 22.6 ps at FF on the final extraction (39.0 ps at SS before the clock spread trim); 22.4 ps at SS after the tree with placement parasitics | r10, a652d54 |
+| Core clock at SS, setup | 941 ps, WNS >= 0 | +3.4 ps (TT +128.3, FF +180.8) | r11, sign-off run |
+| Hold at SS, TT and FF | >= 0 | +4.1, +8.5 and +7.4 ps | r11, sign-off run |
+| Data slew and capacitance | 0.32 ns, 23 fF | 0 pins over at every corner, worst 0.293 ns at SS | r11, sign-off run |
+| Clock skew over the clk flops (late arrival) | 30 ps at SS | 28.1 ps at SS, 23.4 ps at FF (early) on the final extraction | r11, f26c1ec |
+| Clock slew at TT | 60 ps | 52.2 ps | r11, sign-off run |
 | Global-route overflow | 0 | 0 (1,078,031 um) | r10, a652d54 |
-| Detailed routing | no violation | 0 after the first routing step and 9 repair steps (36,534 after the first), and 0 after the ECO's reroute; sign-off routing and DRC pass | r10, a652d54 |
-| Scan chains | 17, no domain crossing | 17 (401 to 806 flops, 13,283 in all); shift simulation passes on the final netlist | r10, a652d54 |
+| Detailed routing | no violation | 0, and 0 after the ECO's reroute; sign-off routing and DRC pass | r11, f26c1ec |
+| Static IR drop | <= 3% per rail | 2.26% VDD, 2.09% VSS | r11, sign-off run |
+| Power, workload at TT | (recorded) | 66.56 mW | r11, sign-off run |
+| Die area | <= 35,580 um2 | 35,580 um2 (265.68 x 133.92 um) | r11, sign-off run |
+| Scan chains | 17, no domain crossing | 17 (401 to 806 flops, 13,283 in all); shift simulation passes on the final netlist | r11, f26c1ec |
 | Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
-| Line interval, 4 lanes | <= 2.0 cycles | 2.000 | sign-off bench, r10 run |
-| Clean or hinted latency | <= 16 cycles | 14 | sign-off bench, r10 run |
-| Coverage, lines and branches | >= 90% each | 100% and 99.2% | sign-off coverage, 2c9eb0b |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, r10 run |
-| Placed instances | about 48,000 (ceiling 96,000) | 80,152 standard cells in the final database without taps and fill | r10, a652d54 |
+| Line interval, 4 lanes | <= 2.0 cycles | 2.000 | r11, sign-off bench |
+| Clean or hinted latency | <= 16 cycles | 14 | r11, sign-off bench |
+| Coverage, lines and branches | >= 90% each | 100% and 99.2% | r11, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r11, sign-off mutants |
+| Placed instances | about 48,000 (ceiling 96,000) | 80,182 standard cells without taps and fill | r11, sign-off run |
 | Synthesized cells, LANES 4 / 5 | nearest 48,000 | 62,681 / 66,491, so LANES = 4 | r01, 58887e8 |
-| Starting utilization | 52% | 51.8% | r02, b48af36 |
-| Outline | 2:1, long edge south | 265.68 x 133.92 um die | r02, b48af36 |
-| SLVT share | <= 32% | 9.2% of the final database's 80,152 cells | r10, a652d54 |
-| Slice placement after routing | >= 95% within 1 um | 100% of 3,072 | r10, a652d54 |
-| Static IR drop | <= 3% per rail | 2.25% VDD, 2.09% VSS | r10, sign-off run on a652d54 |
+| SLVT share | <= 32% | 12.0% of 80,182 cells | r11, f26c1ec |
+| Slice placement after routing | >= 95% within 1 um | 100% of 3,072 | r11, f26c1ec |
+
+The clk skew figure is the spread of late arrivals, the tree's balance.
+In the view of a setup check between the two subtrees of the root, the
+latest late arrival and the earliest early one lie 84.8 ps apart at SS,
+76.3 ps after the 8.5 ps of path pessimism removal, because the 5% derates
+act on about 430 ps of insertion that the two clocks do not share
+(runs/r11_eco_passes.rst, section 6; scripts/analysis/clock_skew_view.tcl).
 
 ## Status
 
@@ -60,44 +71,48 @@ runs, all passing, coverage above its bars), constraints for modes func and
 shift, the sign-off configuration, the flow from the RTL to GDS with a
 scripted floorplan, pin order, macro placement, power grid, slice placement,
 scan stitching by location, a clock tree balanced by script, hold repair
-with the kit's delay cells, and a detailed route in single router steps that
-saves a database per chunk (r09 and r10 routed with no violation), leaf clock
-drivers moved to their flops before the tree is balanced, the clock spread
-trim after the ECO (27.7 ps at SS in r10), the status SRAM's
-own supply grid (IR drop 2.25%), whole sign-off runs (r08, r09, r10), `make signoff` reaching GDS as one
-command (r10), and the
-project's own checks (floorplan and chains, four-state reset check, scan
-shift simulation, SLVT share, slice measure), each seen to fail on a bad
-input and each passing on r10's final database. In r09's `make signoff`,
-`slvt-fails` and `scan-shift-fails` passed only because the final database
-was missing; each now requires the failure it looks for (a share over the
-limit, a flop holding another position's bit), and each was seen to reject
-a missing input and to pass on its real bad input.
+with the kit's delay cells, a detailed route in single router steps, the
+timing ECO in passes of exact SLVT swaps and repair on the routed database,
+the clock spread trim, the hand-off views (`make handoff`: GDS, LEF
+abstract, Liberty models at SS and FF, netlists, SPEF and SDC, with a
+parsing check and its bad input), whole sign-off runs (r08 to r11) and
+SIGNOFF PASS on r11, and the project's own checks (floorplan and chains,
+four-state reset check, scan shift simulation, SLVT share, slice measure),
+each seen to fail on a bad input and each passing on r11's final database.
 
-Open, each miss listed in `signoff/pending`:
+Open:
 
-- Setup at SS misses by 32.2 ps on 104 endpoints (TNS -1.005 ns) in r10.
-  The timing ECO repaired -80.6 ps to -1.3 ps in the resizer's view, and
-  the reroute of its 1,298 changed nets left -32.2 ps; the ECO makes one
-  repair. On the worst path, `u_mac_engine.inline_done_id[1]` to
-  `u_return_buffer.gen_stage_slice[6].head[49]`, the capture clock through
-  the slice's head gate arrives about 70 ps before the launch clock in the
-  report's view (runs/r10_make_signoff.rst, section 8), which is not yet
-  traced against the clock spread measure.
-- 3 pins exceed the 0.32 ns slew limit at SS, 1 at TT and 16 at FF (worst
-  0.348 ns) on routed wires after the ECO's repair_design; those nets are
-  not yet traced.
-- The ECO's retry after DRT-1231 (3133c5a) has not run on the block: r10's
-  ECO route met no DRT-1231.
+- The one-command `make signoff` from a clean checkout of the current
+  commit has not been run. r11's stages up to the route are r10's, and the
+  commits since change the global route's wire model (0489dd9) and reorder
+  the scan chains by clock leaf after the tree (9ca7ef1).
+- The leaf order of the scan chains halves the tree stage's hold cells
+  (4,025 instead of 8,215) but cost about 20 ps of setup at the tree and
+  global-route stages (-38.5 ps after the global-route repair, against
+  -19.6 ps with the wire model alone), which the route and the ECO have not
+  yet been seen to recover (runs/r12_grt_probes.rst).
+- The hold margin of the tree and global-route repairs stays at 10 ps.
+  The measured drift from the tree to sign-off near the margin is at most
+  -2.9 ps at FF, which would support about 4 ps. Not yet probed.
+- The ECO's swap step reads slew in a session with both corners loaded,
+  which misses FF slews. In r11 the repair's 10% slew margin cleared them.
+- Setup passes by 3.4 ps at SS. The worst paths run from
+  `u_mac_engine.inline_done_id` to the return buffer's stage slices and
+  through the slices' gate enables, across the two subtrees of the root.
+- The ECO's retry after DRT-1231 (3133c5a) has not run on the block: no
+  DRT-1231 has come since.
 - Three mutants survive that no test can reach (listed in
   doc/specification.rst, section 17): a division step used only to rebuild
   the check symbol, which feeds no output, the `configured` term of the flag,
   which is implied by `enable`, and a snapshot arming bit that only a reset
   shorter than the 40 ns minimum could expose.
 - The design is above the planned size: 62,681 synthesized cells against
-  about 48,000, and 80,152 standard cells in r10's final database; the
-  tree, global-route and ECO repairs inserted 8,370 hold buffers for the
-  scan-in paths, the SRAM inputs and the input ports.
+  about 48,000, and 80,182 standard cells in r11's final database, of which
+  8,367 are hold cells from the tree and global-route repairs (r10's stages).
+- The Liberty models carry no derate and no clock uncertainty, so the
+  parent must apply its own OCV and uncertainty to the block's arcs. The
+  SRAM views are typical only, so arcs through the SRAMs are estimates.
+  The GDS holds no SRAM layout, because the kit has none.
 - Known nit: place_macros.tcl's error for a macro with no signal pin on M4
   reuses the message id FLW 915 of its placement report.
 
@@ -128,13 +143,14 @@ the floorplan check, each check of the project's own also on a bad input. It
 takes about 20 minutes from an empty build folder, most of it in synthesis
 and the mutants. Other targets: `make model` (Murphi models, outside CI),
 `make synth`, `make floorplan`, `make place`, `make route`, `make final`,
-`make picture`, `make route-picture`, `make xcheck`, `make scan-shift`, `make slvt`, `make slices`,
+`make picture`, `make unit-picture`, `make route-picture`, `make handoff`, `make handoff-compare`, `make xcheck`, `make scan-shift`, `make slvt`, `make slices`,
 `make flow-skew`, and `make signoff THREADS=8`, which rebuilds the block from
 an empty build folder to GDS (flow stages on six to twelve threads, with the
 timing ECO on the routed database, `make flow-eco`, and the clock spread
 trim, `make flow-trim`, before the finishing stage), runs the whole sign-off on THREADS threads and every check of the
-project's own (listed in the Makefile above `SIGNOFF_STEPS`); about 3.5
-hours (r10 took 281 minutes in all). The ECO's triggers can be
+project's own (listed in the Makefile above `SIGNOFF_STEPS`), and builds
+the hand-off views into build/handoff/; about 4.5 hours (r10 took 281
+minutes in all). The ECO's triggers can be
 set with ECO_SETUP_TRIGGER and ECO_HOLD_TRIGGER (ps) in the environment. The block
 is flat, so no flat-timing script across a hierarchy applies.
 
