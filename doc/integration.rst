@@ -213,21 +213,37 @@ powers in the block's analysis are estimates.
 11 Hand-off views
 =================
 
-The repository's Makefile builds the hand-off views from a checkout. They are
-listed below.
+``make handoff`` builds the views into build/handoff/ from the final database
+of ``make signoff``, which ends by building them, and checks each one by
+parsing it. They are listed below, with their contents on run r11.
 
-==============  ===============================================================
-View            Contents
-==============  ===============================================================
-GDS             routed layout of ``maracayo_ckc``
-LEF             abstract with the outline, the signal pins on M4 to M7, the
-                supply pins on M9 and the obstructions
-Liberty         timing models at SS (0.63 V, 100 C) and FF, whose arcs through
-                the SRAMs rest on typical-only views and are estimates
-Netlist         signed-off Verilog netlist with the scan chains
-SPEF            extracted parasitics of the routed block
-SDC             constraints for the modes ``func`` and ``shift``
-==============  ===============================================================
+==============================  ===============================================
+View                            Contents
+==============================  ===============================================
+``maracayo_ckc.gds``            routed layout; the SRAM cells are empty,
+                                because the kit has no fakeram layout
+``maracayo_ckc.lef``            abstract: 1,228 pins on the south edge (M5 and
+                                M7), 58 on the west edge (M4 and M6), VDD and
+                                VSS on M9, obstructions on M1 to M9
+``maracayo_ckc_ss.lib``,        timing models at SS (0.63 V, 100 C) and FF,
+``maracayo_ckc_ff.lib``         722 setup and hold arcs, 558 clock-to-output
+                                arcs, clock insertion on ``clk`` and
+                                ``ring_clk``
+``maracayo_ckc.v``,             netlist without and with fill, taps and
+``maracayo_ckc_physical.v``     decaps
+``maracayo_ckc_ss.spef``,       parasitics of the routed block; the kit has
+``maracayo_ckc_ff.spef``        one extraction corner, so both are the same
+``maracayo_ckc_func.sdc``,      constraints of the two modes
+``maracayo_ckc_shift.sdc``
+==============================  ===============================================
 
-Until the block signs off, the views come from the best routed database, and
-the README states the sign-off status.
+The models are written without OCV derates and without clock uncertainty,
+so the parent must apply its own (the block signs off with 5% early and
+late derates and 28 ps of setup and 8 ps of hold uncertainty on ``clk``).
+Arcs that pass through an SRAM rest on its typical-only view and are
+estimates. The models give the extremes of the clock insertion over all
+sinks, which fall on SRAM clock pins. The port budgets count from the mean
+arrival at the port registers, which on r11 is 429.4 ps at SS, 326.4 ps at
+TT and 268.1 ps at FF for ``clk``, and 131.6, 96.1 and 76.0 ps for
+``ring_clk``. ``make handoff-compare`` times the models against the
+database.

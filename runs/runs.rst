@@ -114,5 +114,7 @@ r12c   9ca7ef1    global route [14]_  -38.5     n/a       +10.0   0         n/a 
   slew.
 * ``r11_eco_passes.rst``: the timing ECO in passes of exact SLVT swaps and
   repair on r10's route, the traced slew nets and clock view; SIGNOFF PASS.
+* ``r11_handoff_models.rst``: the hand-off views of r11 and their Liberty models
+  against the database's own timing.
 * ``r12_grt_probes.rst``: the corrected wire model and the scan order by clock
   leaf, judged at global route.

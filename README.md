@@ -140,8 +140,8 @@ It runs the model tests, the sign-off checks lock, design, bench, coverage
 and mutants, the testbench at LANES 5, the four-state reset check, the flow
 through the floorplan, the early sign-off run on the floorplan database and
 the floorplan check, each check of the project's own also on a bad input. It
-takes about 20 minutes from an empty build folder, most of it in synthesis
-and the mutants. Other targets: `make model` (Murphi models, outside CI),
+took 8 minutes 44 seconds from a clean clone of 785ca3f with an empty build
+folder and an empty HOME, most of it in synthesis and the mutants. Other targets: `make model` (Murphi models, outside CI),
 `make synth`, `make floorplan`, `make place`, `make route`, `make final`,
 `make picture`, `make unit-picture`, `make route-picture`, `make handoff`, `make handoff-compare`, `make xcheck`, `make scan-shift`, `make slvt`, `make slices`,
 `make flow-skew`, and `make signoff THREADS=8`, which rebuilds the block from
