@@ -53,24 +53,28 @@ r12b, leaf order by mean position
 r12c, 9ca7ef1 (leaf order by greedy walk)
    Each chain is walked from its first flop to the nearest flop left, with
    a flop on another leaf counted 10 um further. The chains' ends stay.
+r12d, 9ca7ef1 with HOLD_SLACK_MARGIN = 4
+   As r12c, with the hold margin of the tree and global-route repairs at
+   4 ps instead of 10 (in the probe's checkout only, not committed).
 
 3 Results
 =========
 
 The table compares the probes after the global-route repair.
 
-=================================  =============  =============  =============
-After global route                 r10            r12a           r12c
-=================================  =============  =============  =============
-Leaf-crossing scan hops            9,646          9,646          2,802
-Scan wire between flops            24,209 um      24,209 um      37,354 um
-Hold cells after the tree          8,215          8,215          4,025
-Setup after the tree's repair      -14.9 ps (4)   as r10         -36.8 ps (176)
-Wire after global route            1,078,031 um   1,077,368 um   1,086,677 um
-Overflow                           0              0              0
-Setup after repair                 -11.2 ps (2)   -19.6 ps (8)   -38.5 ps (14)
-Hold cells added                   152            179            103
-=================================  =============  =============  =============
+=================================  =============  =============  =============  =============
+After global route                 r10            r12a           r12c           r12d
+=================================  =============  =============  =============  =============
+Leaf-crossing scan hops            9,646          9,646          2,802          2,802
+Scan wire between flops            24,209 um      24,209 um      37,354 um      37,354 um
+Hold cells after the tree          8,215          8,215          4,025          3,021
+Setup after the tree's repair      -14.9 ps (4)   as r10         -36.8 ps (176) not read
+Wire after global route            1,078,031 um   1,077,368 um   1,086,677 um   1,085,067 um
+Overflow                           0              0              0              0
+Setup after repair                 -11.2 ps (2)   -19.6 ps (8)   -38.5 ps (14)  -41.5 ps (14)
+Hold after repair                  +10.0 ps       +10.0 ps       +10.0 ps       +4.0 ps
+Hold cells added                   152            179            103            142
+=================================  =============  =============  =============  =============
 
 The worst setup endpoint is a gate enable of ``gen_stage_slice`` in every
 probe. r12a's figure is not comparable with r10's, because the estimate it
@@ -89,7 +93,7 @@ cycles).
 
 * Neither change has been routed. Whether the routed setup of r12c is
   within the reach of the ECO's swaps (89 ps in r11) is open.
-* The hold margin stays at 10 ps. The measured drift of hold from the tree
-  stage to sign-off on endpoints within 12 ps of the margin is at most
-  -2.9 ps at FF, which would support about 4 ps, but that change has not
-  been probed.
+* The committed hold margin stays at 10 ps. The measured drift of hold from
+  the tree stage to sign-off on endpoints within 12 ps of the margin is at
+  most -2.9 ps at FF, which supports about 4 ps. r12d shows the cells that
+  4 ps saves at the tree (1,004 more), but no routed hold figure yet.

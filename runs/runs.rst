@@ -33,6 +33,7 @@ r10    a652d54    sign-off [12]_      -32.2     -1.005    +8.2    0         0   
 r11    f26c1ec    sign-off [13]_      +3.4      0.0       +4.1    0         0      80,182      12,359
 r12a   0489dd9    global route [14]_  -19.6     n/a       +10.0   0         n/a    n/a         n/a
 r12c   9ca7ef1    global route [14]_  -38.5     n/a       +10.0   0         n/a    n/a         n/a
+r12d   9ca7ef1    global route [14]_  -41.5     n/a       +4.0    0         n/a    n/a         n/a
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -87,7 +88,8 @@ r12c   9ca7ef1    global route [14]_  -38.5     n/a       +10.0   0         n/a 
    ``make signoff`` from a clean checkout (see the record).
 .. [14] Synthesis to global route only, in a build folder of its own.
    Figures after the global-route repair, with the corrected wire model
-   (r12a) and with the scan chains reordered by clock leaf as well (r12c).
+   (r12a), with the scan chains reordered by clock leaf as well (r12c),
+   and with a 4 ps hold margin on top (r12d, not committed).
 
 2 Records
 =========
