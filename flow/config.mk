@@ -138,6 +138,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 # meet.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# post_cts.tcl can walk each scan chain again by clock leaf before the hold
+# repair (SCAN_LEAF_ORDER = 1). It halves the tree's hold cells but cost
+# about 20 ps of setup after global-route repair (runs/r12_grt_probes), so it
+# stays off until a routed run shows its setup within the ECO's reach; the
+# chains then keep their placed order, copied to scan_chains_cts.txt.
+export SCAN_LEAF_ORDER        = 0
+
 # Hold is repaired with 10 ps to spare, since sign-off times each corner alone.
 export HOLD_SLACK_MARGIN      = 10
 

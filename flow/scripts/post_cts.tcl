@@ -560,6 +560,13 @@ report_spread [measure_groups] "clk with the SRAMs placed"
 # tend to follow each other. The first and last flops stay, because the
 # placed order ends every chain on a flop that is no synchronizer stage. The
 # new order goes to scan_chains_cts.txt.
+if { ![info exists ::env(SCAN_LEAF_ORDER)] } {
+  utl::error FLW 904 "SCAN_LEAF_ORDER is not set"
+}
+if { !$::env(SCAN_LEAF_ORDER) } {
+  file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_cts.txt
+  utl::info FLW 905 "Scan chains keep their placed order (SCAN_LEAF_ORDER = 0)"
+} else {
 namespace eval scan_order {
   set block [ord::get_db_block]
   set chains [dict create]
@@ -681,6 +688,7 @@ namespace eval scan_order {
   set dbu [$block getDbUnitsPerMicron]
   utl::info FLW 949 [format "Scan hops between clock leaves: %d in the placed order, %d after reordering; flop-to-flop distance %.0f um before, %.0f um after" \
     $hops_before $hops_after [expr { double($length_before) / $dbu }] [expr { double($length_after) / $dbu }]]
+}
 }
 estimate_parasitics -placement
 
