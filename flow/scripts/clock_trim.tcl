@@ -18,9 +18,11 @@
 #   plan   reads the ECO's database (5_5_eco.odb), extracts it, and in rounds
 #          swaps the cells whose subtrees end above a window 28 ps deep that
 #          starts at the earliest flop, as long as the subtree's earliest flop
-#          stays in the window. A round that leaves setup or hold worse than
-#          its floor (the worse of the value before and 2 ps) is undone, and
-#          the rounds stop there. The swaps are written to 5_6_trim.swaps.
+#          stays in the window. Where a round leaves hold under its floor
+#          (the worse of the value before and 2 ps), the swaps above the
+#          launch flops of the failing hold paths are undone. A round that
+#          still leaves setup or hold under its floor is undone, and the
+#          rounds stop there. The swaps are written to 5_6_trim.swaps.
 #   apply  reads the ECO's database again, makes the listed swaps and writes
 #          5_6_trim.odb. Extraction drops the router's patches from the
 #          database in memory, so the plan step writes no database.
@@ -164,6 +166,55 @@ proc mark { inst done_name } {
   }
 }
 
+# Clock cells from a flop's clock pin up to the root
+proc ancestors { inst } {
+  set found [dict create]
+  set cell $inst
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set up [driver_of [clock_input $cell]]
+    if { $up eq {} } {
+      break
+    }
+    dict set found [$up getName] 1
+    set cell $up
+  }
+  return $found
+}
+
+# Undoes the round's swaps that lie above a hold path's launch flop and not
+# above its capture flop; returns how many
+proc undo_on_hold_paths { floor made_name } {
+  upvar $made_name made
+  set undo [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max [expr { $floor - 0.1 }]] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if { [$start is_top_level_port] } {
+      continue
+    }
+    set launch [ancestors [sta::sta_to_db_inst [$start instance]]]
+    set capture [ancestors [sta::sta_to_db_inst [$end instance]]]
+    foreach entry $made {
+      set name [[lindex $entry 0] getName]
+      if { [dict exists $launch $name] && ![dict exists $capture $name] } {
+        dict set undo $name 1
+      }
+    }
+  }
+  set kept {}
+  foreach entry $made {
+    lassign $entry inst master
+    if { [dict exists $undo [$inst getName]] } {
+      $inst swapMaster $master
+    } else {
+      lappend kept $entry
+    }
+  }
+  set made $kept
+  return [dict size $undo]
+}
+
 proc faster_master { inst } {
   set name [[$inst getMaster] getName]
   if { ![string match *_75t_L $name] } {
@@ -232,6 +283,25 @@ switch $step {
       set groups [trim::measure]
       set setup [sta::worst_slack -max]
       set hold [sta::worst_slack -min]
+      # A swap that speeds a hold path's launch clock more than its capture
+      # clock takes that path's hold. Those swaps alone are undone first,
+      # and the whole round only if the floors still fail.
+      for { set tries 0 } { $tries < 4 && $setup >= $setup_floor - 0.1 && $hold < $hold_floor - 0.1 } { incr tries } {
+        # Should the path search itself fail, the round is undone whole
+        # below, as before this step existed, and the log says why.
+        if { [catch { trim::undo_on_hold_paths $hold_floor made } undone] } {
+          utl::warn FLW 907 "Trim round $round: the undo by hold path failed ($undone); the round is undone whole"
+          set undone 0
+        }
+        if { $undone == 0 } {
+          break
+        }
+        set groups [trim::measure]
+        set setup [sta::worst_slack -max]
+        set hold [sta::worst_slack -min]
+        utl::info FLW 906 [format "Trim round %d: %d swaps on the launch clocks of hold paths undone; setup %.1f ps, hold %.1f ps" \
+          $round $undone $setup $hold]
+      }
       # 0.1 ps for the rounding of the timer's figures
       if { $setup < $setup_floor - 0.1 || $hold < $hold_floor - 0.1 } {
         foreach entry $made {
