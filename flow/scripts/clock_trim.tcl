@@ -20,7 +20,9 @@
 #          starts at the earliest flop, as long as the subtree's earliest flop
 #          stays in the window. Where a round leaves hold under its floor
 #          (the worse of the value before and 2 ps), the swaps above the
-#          launch flops of the failing hold paths are undone. A round that
+#          launch flops of the failing hold paths are undone and not tried
+#          again; an input's launch is the clock pin that its delay names
+#          as -reference_pin. A round that
 #          still leaves setup or hold under its floor is undone, and the
 #          rounds stop there. The swaps are written to 5_6_trim.swaps.
 #   apply  reads the ECO's database again, makes the listed swaps and writes
@@ -181,6 +183,29 @@ proc ancestors { inst } {
   return $found
 }
 
+# Register clock pins that the constraints name as -reference_pin of the
+# port delays (the port registers nearest the mean clock arrival)
+variable references {}
+proc reference_pins { } {
+  variable references
+  if { $references eq {} } {
+    set channel [open $::env(RESULTS_DIR)/5_5_eco.sdc]
+    set text [read $channel]
+    close $channel
+    set names {}
+    foreach {whole name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+      lappend names $name
+    }
+    foreach name [lsort -unique $names] {
+      lappend references [get_pins $name]
+    }
+  }
+  return $references
+}
+
+# Swaps undone for hold, which later rounds leave alone
+variable held [dict create]
+
 # Undoes the round's swaps that lie above a hold path's launch flop and not
 # above its capture flop; returns how many
 proc undo_on_hold_paths { floor made_name } {
@@ -191,9 +216,15 @@ proc undo_on_hold_paths { floor made_name } {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     if { [$start is_top_level_port] } {
-      continue
+      # An input is launched at its -reference_pin, a port register's clock
+      # pin, so a swap above that register takes hold from every input.
+      set launch [dict create]
+      foreach pin [reference_pins] {
+        set launch [dict merge $launch [ancestors [sta::sta_to_db_inst [$pin instance]]]]
+      }
+    } else {
+      set launch [ancestors [sta::sta_to_db_inst [$start instance]]]
     }
-    set launch [ancestors [sta::sta_to_db_inst [$start instance]]]
     set capture [ancestors [sta::sta_to_db_inst [$end instance]]]
     foreach entry $made {
       set name [[lindex $entry 0] getName]
@@ -202,10 +233,12 @@ proc undo_on_hold_paths { floor made_name } {
       }
     }
   }
+  variable held
   set kept {}
   foreach entry $made {
     lassign $entry inst master
     if { [dict exists $undo [$inst getName]] } {
+      dict set held $inst 1
       $inst swapMaster $master
     } else {
       lappend kept $entry
@@ -266,7 +299,7 @@ switch $step {
       set made {}
       foreach candidate [lsort -real -index 0 $candidates] {
         set inst [lindex $candidate 1]
-        if { [dict exists $done $inst] } {
+        if { [dict exists $done $inst] || [dict exists $trim::held $inst] } {
           continue
         }
         set master [trim::faster_master $inst]
