@@ -52,10 +52,25 @@ scheduler should stop sending reads when it asserts ``rst_n`` and retire the
 tags of the lines it had sent.
 
 The port budgets of Maracayo-CKC Specification, section 15.2, count from the
-mean arrival of ``clk`` at the block's port registers, which the block's
-Liberty models give as its clock insertion delay. The parent balances its
-clock tree against that delay so that the scheduler's and the controller
-partition's registers see the same budgets.
+mean arrival of ``clk`` at the block's port registers. The parent balances
+its clock tree against that delay so that the scheduler's and the controller
+partition's registers see the same budgets. The table below gives the
+arrivals on the release run, run r14, as the sign-off run reports them.
+
+==========================================  ==========  ==========  ==========
+Clock arrival (ps)                          SS          TT          FF
+==========================================  ==========  ==========  ==========
+``clk``, mean over the port registers       443.8       335.6       273.9
+``ring_clk``, mean over the port registers  131.9       96.4        76.2
+==========================================  ==========  ==========  ==========
+
+Over all flops on ``clk``, the late arrivals at SS spread 46.7 ps and the
+early arrivals at FF 28.5 ps, against the block's skew target of 30 ps,
+which the release therefore misses at SS (section 13). The port registers
+themselves lie within 20.3 ps of their mean at SS (sign-off's port skew
+check, limit 47.1 ps), so the port budgets are not affected.
+The Liberty models give the earliest and latest insertion over every clock
+sink instead, and those fall on the SRAM clock pins (section 11).
 
 
 3 Pins and placement
@@ -71,8 +86,15 @@ the scan ports on M4 and M6. The north and east edges have no pins.
 
 The exact order, layers and pitch are given in Maracayo-CKC Specification,
 section 13.3, and in the pin-order file of the repository
-(``flow/pin_order.txt``). The block uses all metal layers up to M9, with M8
-and M9 for power only, so the parent routes around it.
+(``flow/pin_order.txt``, written by ``flow/scripts/pin_order.py``). Each line
+of the file gives an edge, a layer and a pin, south pins from west to east
+and west pins from south to north, 1,228 on the south edge and 58 on the
+west edge. South pins alternate between M5 and M7. The controller
+partition's edge facing the block follows the same file from west to east,
+so its data pins line up with the block's without a crossing. The block's
+LEF abstract carries the same order and is the reference for the parent's
+pin placement. The block uses all metal layers up to M9, with M8 and M9 for
+power only, so the parent routes around it.
 
 
 4 Scheduler obligations
@@ -191,8 +213,27 @@ The block has 17 scan chains. Chains 0 to 15 shift on ``clk`` and chain 16 on
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz, with 5 ns
 of the period for the tester on each side. ``test_mode`` opens the clock
 gates, holds the SRAMs idle and lets ``rst_n`` and ``ring_rst_n`` drive the
-internal resets directly. The chain lengths are those of the scan insertion
-report of the hand-off netlist.
+internal resets directly.
+
+The chains are stitched by location after placement, and their lengths are
+given below.
+
+===========  ==========  ============  ========================
+Chains       Clock       Flops each    Scan-out polarity
+===========  ==========  ============  ========================
+0 to 6       ``clk``     805           inverted
+7            ``clk``     806           true
+8 to 14      ``clk``     805           inverted
+15           ``clk``     806           true
+16           ``ring_clk``  401         inverted
+===========  ==========  ============  ========================
+
+The chains hold 13,283 flops. A load takes 806 shift cycles, 8.06 us at
+100 MHz. The scan flops drive their next flop from QN, so a flop at position
+k of a chain holds the value of ``scan_in`` inverted k times, and a chain of
+odd length returns its input inverted at ``scan_out``. The flow writes each
+chain's order, from ``scan_in`` to ``scan_out``, to ``scan_chains_cts.txt``
+beside the final database, which is the order of the hand-off netlist.
 
 
 10 Power and IR drop
@@ -209,13 +250,33 @@ and the parent's drop to the block's pins must fit in what the block's 3%
 leaves of the chip's limit (2% of a 5% chip limit, for example). The macro
 powers in the block's analysis are estimates.
 
+The supply pins are the M9 straps of the mesh, 16 of VDD and 17 of VSS,
+which run across the block from south to north. On run r14 the block's
+own drop at TT was
+2.26% on VDD (15.8 mV) and 2.09% on VSS, so the block uses about
+three quarters of its 3% allowance.
+
+The power below is that of the sign-off power analysis at TT, with the
+activity of the testbench's workload run over its whole 7,791 ns: bring-up
+through the ring, then 2,400 clean and hinted lines at one every two
+cycles.
+
+=====================================  ===============  ===============
+Power at the workload's activity       One instance     24 instances
+=====================================  ===============  ===============
+Total                                  66.2 mW          1.59 W
+SRAM macros (estimates)                33.3 mW          0.80 W
+Clock network                          8.1 mW           0.19 W
+Leakage                                1.0 mW           0.02 W
+=====================================  ===============  ===============
+
 
 11 Hand-off views
 =================
 
 ``make handoff`` builds the views into build/handoff/ from the final database
 of ``make signoff``, which ends by building them, and checks each one by
-parsing it. They are listed below, with their contents on run r11.
+parsing it. They are listed below, with their contents on run r14.
 
 ==============================  ===============================================
 View                            Contents
@@ -243,7 +304,106 @@ late derates and 28 ps of setup and 8 ps of hold uncertainty on ``clk``).
 Arcs that pass through an SRAM rest on its typical-only view and are
 estimates. The models give the extremes of the clock insertion over all
 sinks, which fall on SRAM clock pins. The port budgets count from the mean
-arrival at the port registers, which on r11 is 429.4 ps at SS, 326.4 ps at
-TT and 268.1 ps at FF for ``clk``, and 131.6, 96.1 and 76.0 ps for
-``ring_clk``. ``make handoff-compare`` times the models against the
-database.
+arrival at the port registers, which on r14 is 443.8 ps at SS, 335.6 ps at
+TT and 273.9 ps at FF for ``clk``, and 131.9, 96.4 and 76.2 ps for
+``ring_clk`` (section 2). ``make handoff-compare`` times the models against
+the database (runs/r14_handoff_models.rst).
+
+
+12 Port budgets as met
+======================
+
+The table gives the worst slack of each group of ports on run r14, timed
+with the sign-off run's own libraries, extraction and constraints of mode
+``func`` at each corner (``scripts/analysis/port_slack.tcl``). Inputs are
+timed from the port and outputs to the port, with the external delays of
+Maracayo-CKC Specification, section 15.2, the 5% derates and the clock
+uncertainty, so a positive slack is time the parent's side has to spare
+within its budget.
+
+Slack in ps; ``--`` marks a check that the mode does not make.
+
+==========================  ====  ========  =======  ========  =======  ========  =======
+Ports                       Bits  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+==========================  ====  ========  =======  ========  =======  ========  =======
+``cr_ready`` (in)              1      13.5     56.6     128.8     43.1     185.0     32.9
+``rd_addr`` (in)              40     225.4     74.4     327.0     46.8     378.5     25.7
+``rd_data`` (in)             640     231.1     62.7     327.1     39.3     376.2     24.3
+``rd_rank`` (in)               2     282.5     81.8     365.3     45.8     406.3     24.0
+``rd_tag`` (in)               12     232.3     68.6     331.0     37.1     380.4     17.2
+``rd_valid`` (in)              1      56.3     92.6     185.7     59.5     257.2     38.7
+``ring_in_data`` (in)          8    4534.2     30.7    4668.6     19.4    4742.2     10.5
+``ring_in_valid`` (in)         1    4409.2     89.2    4575.6     60.2    4668.0     41.7
+``ring_rst_n`` (in)            1     893.4       --     907.2       --     915.0       --
+``rst_n`` (in)                 1     875.6       --     894.2       --     904.1       --
+``scan_en`` (in)               1        --       --        --       --        --       --
+``scan_in`` (in)              17     137.9     13.8     230.5     14.4     277.6      2.1
+``test_mode`` (in)             1        --       --        --       --        --       --
+``cr_data`` (out)            512     266.8     75.4     342.9     51.6     386.8     38.9
+``cr_device`` (out)            4     334.6    147.9     392.7     98.4     429.2     72.4
+``cr_status`` (out)            2     327.5    169.5     388.7    113.1     426.8     83.4
+``cr_tag`` (out)              12     328.8    146.5     390.5     97.2     427.2     71.6
+``cr_valid`` (out)             1     296.6    187.7     366.1    131.1     407.4    101.2
+``queue_almost_full`` (out)     1     342.1    117.7     389.4     79.4     417.9     59.8
+``ring_out_data`` (out)        8    4790.2     88.5    4851.0     59.7    4884.4     42.1
+``ring_out_valid`` (out)       1    4856.5     90.4    4892.8     60.8    4913.0     43.0
+``scan_out`` (out)            17     215.0     80.8     273.9     50.3     311.6     35.5
+==========================  ====  ========  =======  ========  =======  ========  =======
+
+The resets are asynchronous, so the constraints give them a maximum delay
+of one ``clk`` period from the port and no hold check, and ``scan_en`` and
+``test_mode`` are held at 0 in mode ``func``. ``cr_ready`` has the least room at SS,
+because it ends at the output stage's clock-gate enables.
+
+
+13 Open items
+=============
+
+The release (run r14) carries the open items below, each with its figure.
+
+- Clock spread at SS, 46.7 ps against the 30 ps target (r14). The
+  trim's round after the ECO was undone because it took 1.3 ps of hold
+  (to +1.0 ps under a 2 ps floor) from ``scan_in[0]``, an input launched at
+  the clock of the port register that the constraints name as its
+  reference pin, whose subtree the round had sped up. Three attempts:
+  the trim by whole rounds (27.7 and 28.1 ps on r10's and r11's trees,
+  undone on r13's and r14's), the undo by hold path of the release commit (found
+  nothing, since it skipped paths from ports), and the undo that follows
+  the reference pin (a commit after the release): on r14's ECO database
+  its plan step keeps 134 swaps and reaches 30.8 ps with setup +2.4 ps and
+  hold +2.3 ps, still 0.8 ps over, because the trim's window stays at the
+  first round's earliest flop. That change has not run through ``make signoff``.
+  The port registers are unaffected (20.3 ps around their mean, limit
+  47.1 ps).
+- Thin margins: setup +3.7 ps at SS, hold +2.1 ps at FF (``scan_in[0]`` into
+  chain 0) and ``cr_ready`` setup +13.5 ps at SS. r13 and r14 parted at the
+  ECO's reroute of 593 nets (+6.3 against +3.7 ps of setup), the one step
+  that did not repeat exactly at the pinned thread count.
+- Hold cells: 8,215 from the tree's repair, 179 from global route and 7
+  from the ECO, about a tenth of the cells, most on scan hops between clock
+  leaves (r12). The leaf scan order halved the tree's share but cost about
+  20 ps of setup at global route (r12c), so it is off (``SCAN_LEAF_ORDER = 0``);
+  the 10 ps hold margin of the repairs is not reduced.
+- Clock insertion is about 444 ps at SS (mean at the port registers), half
+  the period. With the 5% derates, the latest late and the earliest early
+  clk flop lie 100.3 ps apart at SS, 53.6 ps more than the late spread
+  (clock_view.tcl). The insertion was not lowered.
+- The ECO's swap step reads slew with both corners loaded, which misses FF
+  slews; its repair's 10% slew margin cleared them in r14 (worst 0.274 ns
+  at FF).
+- The ECO's retry after DRT-1231 has never run on the block: no DRT-1231
+  has come since r09.
+- The design is above its planned size: 62,681 synthesized cells against
+  about 48,000 at LANES 4, and 80,208 placed standard cells.
+- Three mutants survive that no test can reach (Maracayo-CKC Specification,
+  section 17): a division step used only to rebuild the check symbol, the
+  ``configured`` term of the flag, which ``enable`` implies, and a snapshot
+  arming bit that only a reset shorter than the 40 ns minimum could expose.
+- The Liberty models carry no derate and no clock uncertainty;
+  with the database's derate divided out, their clock-to-output arcs still
+  differ from the database by up to 30 ps at SS (``cr_valid``), for a cause
+  not yet found (runs/r14_handoff_models.rst). The SRAM views are typical only, so paths through the SRAMs,
+  the SRAM power and the IR drop are estimates, and the GDS holds no SRAM
+  layout, because the kit has none.
+- Known nit: place_macros.tcl's error for a macro with no signal pin on M4
+  reuses the message id FLW 915 of its placement report.

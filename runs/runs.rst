@@ -34,6 +34,8 @@ r11    f26c1ec    sign-off [13]_      +3.4      0.0       +4.1    0         0   
 r12a   0489dd9    global route [14]_  -19.6     n/a       +10.0   0         n/a    n/a         n/a
 r12c   9ca7ef1    global route [14]_  -38.5     n/a       +10.0   0         n/a    n/a         n/a
 r12d   9ca7ef1    global route [14]_  -41.5     n/a       +4.0    0         n/a    n/a         n/a
+r13    0bba88e    sign-off [15]_      +6.3      n/a       +2.3    0         0      n/a         n/a
+r14    7466464    sign-off [16]_      +3.7      0.0       +2.1    0         0      80,208      12,365
 =====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -90,6 +92,14 @@ r12d   9ca7ef1    global route [14]_  -41.5     n/a       +4.0    0         n/a 
    Figures after the global-route repair, with the corrected wire model
    (r12a), with the scan chains reordered by clock leaf as well (r12c),
    and with a 4 ps hold margin on top (r12d, not committed).
+.. [15] ``make signoff THREADS=8`` on a clean clone of 0bba88e (wire model
+   of r12a, placed scan order). Slacks are the ECO's own extraction at its
+   end, read from the logs while it ran. Its sign-off run had passed 17
+   checks when the machine was shut down, and its build folder was lost
+   with it (see the r14 record).
+.. [16] ``make signoff THREADS=8`` on a clean clone of 7466464, the release
+   run: SIGNOFF PASS with signoff/pending empty, every project check
+   passing, and the clock spread at SS (46.7 ps) over its 30 ps target.
 
 2 Records
 =========
@@ -120,3 +130,8 @@ r12d   9ca7ef1    global route [14]_  -41.5     n/a       +4.0    0         n/a 
   against the database's own timing.
 * ``r12_grt_probes.rst``: the corrected wire model and the scan order by clock
   leaf, judged at global route.
+* ``r14_make_signoff.rst``: r13 and r14, ``make signoff`` from a clean
+  checkout with the placed scan order; the release run, its trim and the
+  cause of the trim's undo.
+* ``r14_handoff_models.rst``: r14's hand-off views and their Liberty models
+  against the database's own timing.

@@ -9,58 +9,62 @@ hypothesis per pass, and returned corrected or poisoned. The block is hardened
 flat in ASAP7 at 1.0625 GHz (941 ps) with six fakeram macros, and is instanced
 24 times in the memory controller.
 
-![Placement by unit, run r11](runs/pictures/units.png)
+![Placement by unit, run r14](runs/pictures/units.png)
 
-The picture shows r11's final placement coloured by unit, with the SRAM
-macros framed and the signal pins along the south and west edges (the
-routed layout is in runs/pictures/r11_route.png).
+The picture shows the final placement of run r14 coloured by unit, with the
+SRAM macros framed and the signal pins along the south and west edges (the
+routed layout is in runs/pictures/r14_route.png).
 
-The block is **signed off on run r11**, with one reservation: r11 is not
-yet a single `make signoff` from a clean checkout. It took r10's build
-folder (a clean `make signoff` of a652d54) from its detailed route on, and
-ran the new timing ECO, the clock spread trim and finishing with the ECO
-scripts of f26c1ec, then the whole sign-off run and every check of the
-project's own on the final database. The sign-off run gave
-`SIGNOFF PASS maracayo_ckc: 28 passed` with signoff/pending empty
-(runs/r11_eco_passes.rst). The commits after f26c1ec change the wire model
-of the global route and the scan order after the tree (runs/r12), so the
-one-command run that closes the reservation must be made on the current
-commit.
+The block is **signed off on run r14**. One `make signoff THREADS=8` in a
+clean clone of 7466464 with an empty build folder built it from the RTL to
+GDS and ran the whole sign-off, which gave
+`SIGNOFF PASS maracayo_ckc: 28 passed` with signoff/pending empty, and
+every check of the project's own, each also on its bad input
+(`signoff: 18 passed, 0 failed`). The release run of the sign-off command
+on that build, `signoff run signoff/maracayo_ckc.toml --release`, gave
+`SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Release 1.0 (doc/release.rst) is that build; its views
+come from `make handoff`, and doc/integration.rst is written for it.
+
+One target of the project's own is missed: the spread of the clk flops'
+late arrivals at SS is 46.7 ps against 30 ps, because the spread trim after
+the ECO was undone for hold (see Open). Commit 5b0d33a, after the release,
+changes the trim and has not been run through `make signoff`.
 
 ## Targets and results
 
-Each figure names the run and the commit that made it. r11's commit is the
-one of its ECO scripts, f26c1ec, on r10's route from a652d54.
+Every figure below is from run r14, one `make signoff THREADS=8` in a clean
+clone of 7466464 with an empty build folder (runs/r14_make_signoff.rst),
+unless the row names another run.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, WNS >= 0 | +3.4 ps (TT +128.3, FF +180.8) | r11, sign-off run |
-| Hold at SS, TT and FF | >= 0 | +4.1, +8.5 and +7.4 ps | r11, sign-off run |
-| Data slew and capacitance | 0.32 ns, 23 fF | 0 pins over at every corner, worst 0.293 ns at SS | r11, sign-off run |
-| Clock skew over the clk flops (late arrival) | 30 ps at SS | 28.1 ps at SS, 23.4 ps at FF (early) on the final extraction | r11, f26c1ec |
-| Clock slew at TT | 60 ps | 52.2 ps | r11, sign-off run |
-| Global-route overflow | 0 | 0 (1,078,031 um) | r10, a652d54 |
-| Detailed routing | no violation | 0, and 0 after the ECO's reroute; sign-off routing and DRC pass | r11, f26c1ec |
-| Static IR drop | <= 3% per rail | 2.26% VDD, 2.09% VSS | r11, sign-off run |
-| Power, workload at TT | (recorded) | 66.56 mW | r11, sign-off run |
-| Die area | <= 35,580 um2 | 35,580 um2 (265.68 x 133.92 um) | r11, sign-off run |
-| Scan chains | 17, no domain crossing | 17 (401 to 806 flops, 13,283 in all); shift simulation passes on the final netlist | r11, f26c1ec |
-| Four-state reset check | no unknown control output | passes | make xcheck, 2c9eb0b |
-| Line interval, 4 lanes | <= 2.0 cycles | 2.000 | r11, sign-off bench |
-| Clean or hinted latency | <= 16 cycles | 14 | r11, sign-off bench |
-| Coverage, lines and branches | >= 90% each | 100% and 99.2% | r11, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r11, sign-off mutants |
-| Placed instances | about 48,000 (ceiling 96,000) | 80,182 standard cells without taps and fill | r11, sign-off run |
-| Synthesized cells, LANES 4 / 5 | nearest 48,000 | 62,681 / 66,491, so LANES = 4 | r01, 58887e8 |
-| SLVT share | <= 32% | 12.0% of 80,182 cells | r11, f26c1ec |
-| Slice placement after routing | >= 95% within 1 um | 100% of 3,072 | r11, f26c1ec |
+| Core clock at SS, setup | 941 ps, WNS >= 0 | +3.7 ps (TT +128.8, FF +185.0) | r14, sign-off run |
+| Hold at SS, TT and FF | >= 0 | +13.8, +13.9 and +2.1 ps | r14, sign-off run |
+| Data slew and capacitance | 0.32 ns, 23 fF | 0 pins over at every corner, worst 0.296 ns and 17.9 fF | r14, sign-off run |
+| Clock skew over the clk flops (late arrival at SS) | 30 ps at SS | **46.7 ps, missed** (FF early 28.5 ps); port registers 20.3 ps around their mean (limit 47.1) | r14, clock_view.tcl and sign-off run |
+| Clock slew at TT | 60 ps | 51.8 ps | r14, sign-off run |
+| Global-route overflow | 0 | 0 (1,077,368 um) | r14, flow |
+| Detailed routing | no violation | 0 after six router steps and after the ECO's reroute; sign-off routing, DRC and LVS pass | r14, sign-off run |
+| Static IR drop | <= 3% per rail | 2.26% VDD (15.8 mV), 2.09% VSS | r14, sign-off run |
+| Power, workload at TT | (recorded) | 66.18 mW, of which 33.31 mW SRAM estimates | r14, sign-off run |
+| Die area | <= 35,580 um2 | 35,580 um2 (265.68 x 133.92 um) | r14, sign-off run |
+| Scan chains | 17, no domain crossing | 17 (401 to 806 flops, 13,283 in all); shift simulation passes on the final netlist | r14, make signoff |
+| Four-state reset check | no unknown control output | passes | r14, make signoff |
+| Line interval, 4 lanes | <= 2.0 cycles | 2.000 | r14, sign-off bench |
+| Clean or hinted latency | <= 16 cycles | 14 | r14, sign-off bench |
+| Coverage, lines and branches | >= 90% each | 100% and 99.2% | r14, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r14, sign-off mutants |
+| Placed instances | about 48,000 (ceiling 96,000) | 80,208 standard cells without taps and fill | r14, sign-off run |
+| Synthesized cells, LANES 4 / 5 | nearest 48,000 | 62,681 / 66,491, so LANES = 4 | r01, 58887e8 (r14: 62,681) |
+| SLVT share | <= 32% | 10.9% of 80,208 cells | r14, make signoff |
+| Slice placement after routing | >= 95% within 1 um | 100% of 3,072 | r14, make signoff |
+| Hand-off views | built and parsed | `handoff check: PASS` (GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC) | r14, make signoff |
 
-The clk skew figure is the spread of late arrivals, the tree's balance.
-In the view of a setup check between the two subtrees of the root, the
-latest late arrival and the earliest early one lie 84.8 ps apart at SS,
-76.3 ps after the 8.5 ps of path pessimism removal, because the 5% derates
-act on about 430 ps of insertion that the two clocks do not share
-(runs/r11_eco_passes.rst, section 6; scripts/analysis/clock_skew_view.tcl).
+The clock skew figure is the spread of late arrivals at SS, the tree's
+balance, as clock_view.tcl reads it from the sign-off run's own timing
+setup, and it equals the trim's figure. The port budgets count from the
+mean arrival at the port registers (443.8 ps at SS), which sign-off's port
+skew check keeps within 47.1 ps.
 
 ## Status
 
@@ -68,51 +72,66 @@ Closed: the specification and interface (doc/), the review table, the Python
 reference model and its tests, two Murphi models of the trial and return
 rules, the full RTL at LANES 4 and 5 (frozen, see below), the testbench (ten
 runs, all passing, coverage above its bars), constraints for modes func and
-shift, the sign-off configuration, the flow from the RTL to GDS with a
-scripted floorplan, pin order, macro placement, power grid, slice placement,
-scan stitching by location, a clock tree balanced by script, hold repair
-with the kit's delay cells, a detailed route in single router steps, the
-timing ECO in passes of exact SLVT swaps and repair on the routed database,
-the clock spread trim, the hand-off views (`make handoff`: GDS, LEF
-abstract, Liberty models at SS and FF, netlists, SPEF and SDC, with a
-parsing check and its bad input), whole sign-off runs (r08 to r11) and
-SIGNOFF PASS on r11, and the project's own checks (floorplan and chains,
-four-state reset check, scan shift simulation, SLVT share, slice measure),
-each seen to fail on a bad input and each passing on r11's final database.
+shift, the sign-off configuration, the flow from the RTL to GDS as one
+command with a scripted floorplan, pin order, macro placement, power grid,
+slice placement, scan stitching by location, a clock tree balanced by
+script, hold repair with the kit's delay cells, a detailed route in single
+router steps, the timing ECO in passes on the routed database, the clock
+spread trim, the hand-off views (`make handoff`: GDS, LEF abstract, Liberty
+models at SS and FF each written in a session of its own, netlists, SPEF and
+SDC, with a parsing check and its bad input) and their comparison with the
+database's timing (runs/r14_handoff_models.rst), the integration notes
+(doc/integration.rst) and the release note (doc/release.rst), and the
+project's own checks (floorplan and chains, four-state reset check, scan
+shift simulation, SLVT share, slice measure), each seen to fail on a bad
+input.
 
-Open:
+Open, each with its figure and cause:
 
-- The one-command `make signoff` from a clean checkout of the current
-  commit has not been run. r11's stages up to the route are r10's, and the
-  commits since change the global route's wire model (0489dd9) and reorder
-  the scan chains by clock leaf after the tree (9ca7ef1).
-- The leaf order of the scan chains halves the tree stage's hold cells
-  (4,025 instead of 8,215) but cost about 20 ps of setup at the tree and
-  global-route stages (-38.5 ps after the global-route repair, against
-  -19.6 ps with the wire model alone), which the route and the ECO have not
-  yet been seen to recover (runs/r12_grt_probes.rst).
-- The hold margin of the tree and global-route repairs stays at 10 ps.
-  The measured drift from the tree to sign-off near the margin is at most
-  -2.9 ps at FF, which would support about 4 ps. Not yet probed.
-- The ECO's swap step reads slew in a session with both corners loaded,
-  which misses FF slews. In r11 the repair's 10% slew margin cleared them.
-- Setup passes by 3.4 ps at SS. The worst paths run from
-  `u_mac_engine.inline_done_id` to the return buffer's stage slices and
-  through the slices' gate enables, across the two subtrees of the root.
-- The ECO's retry after DRT-1231 (3133c5a) has not run on the block: no
-  DRT-1231 has come since.
-- Three mutants survive that no test can reach (listed in
-  doc/specification.rst, section 17): a division step used only to rebuild
-  the check symbol, which feeds no output, the `configured` term of the flag,
-  which is implied by `enable`, and a snapshot arming bit that only a reset
-  shorter than the 40 ns minimum could expose.
-- The design is above the planned size: 62,681 synthesized cells against
-  about 48,000, and 80,182 standard cells in r11's final database, of which
-  8,367 are hold cells from the tree and global-route repairs (r10's stages).
-- The Liberty models carry no derate and no clock uncertainty, so the
-  parent must apply its own OCV and uncertainty to the block's arcs. The
-  SRAM views are typical only, so arcs through the SRAMs are estimates.
-  The GDS holds no SRAM layout, because the kit has none.
+- **Clock spread at SS, 46.7 ps against the 30 ps target** (r14). The
+  trim's round after the ECO was undone because it took 1.3 ps of hold
+  (to +1.0 ps under a 2 ps floor) from `scan_in[0]`, an input launched at
+  the clock of the port register that the constraints name as its
+  reference pin, whose subtree the round had sped up. Three attempts:
+  the trim by whole rounds (27.7 and 28.1 ps on r10's and r11's trees,
+  undone on r13's and r14's), the undo by hold path of 7466464 (found
+  nothing, since it skipped paths from ports), and the undo that follows
+  the reference pin (5b0d33a, after the release): on r14's ECO database
+  its plan step keeps 134 swaps and reaches 30.8 ps with setup +2.4 ps and
+  hold +2.3 ps, still 0.8 ps over, because the trim's window stays at the
+  first round's earliest flop. 5b0d33a has not run through `make signoff`.
+  The port registers are unaffected (20.3 ps around their mean, limit
+  47.1 ps).
+- Thin margins: setup +3.7 ps at SS, hold +2.1 ps at FF (`scan_in[0]` into
+  chain 0) and `cr_ready` setup +13.5 ps at SS. r13 and r14 parted at the
+  ECO's reroute of 593 nets (+6.3 against +3.7 ps of setup), the one step
+  that did not repeat exactly at the pinned thread count.
+- Hold cells: 8,215 from the tree's repair, 179 from global route and 7
+  from the ECO, about a tenth of the cells, most on scan hops between clock
+  leaves (r12). The leaf scan order halved the tree's share but cost about
+  20 ps of setup at global route (r12c), so it is off (`SCAN_LEAF_ORDER = 0`);
+  the 10 ps hold margin of the repairs is not reduced.
+- Clock insertion is about 444 ps at SS (mean at the port registers), half
+  the period. With the 5% derates, the latest late and the earliest early
+  clk flop lie 100.3 ps apart at SS, 53.6 ps more than the late spread
+  (clock_view.tcl). The insertion was not lowered.
+- The ECO's swap step reads slew with both corners loaded, which misses FF
+  slews; its repair's 10% slew margin cleared them in r14 (worst 0.274 ns
+  at FF).
+- The ECO's retry after DRT-1231 has never run on the block: no DRT-1231
+  has come since r09.
+- The design is above its planned size: 62,681 synthesized cells against
+  about 48,000 at LANES 4, and 80,208 placed standard cells.
+- Three mutants survive that no test can reach (Maracayo-CKC Specification,
+  section 17): a division step used only to rebuild the check symbol, the
+  `configured` term of the flag, which `enable` implies, and a snapshot
+  arming bit that only a reset shorter than the 40 ns minimum could expose.
+- The Liberty models carry no derate and no clock uncertainty;
+  with the database's derate divided out, their clock-to-output arcs still
+  differ from the database by up to 30 ps at SS (`cr_valid`), for a cause
+  not yet found (runs/r14_handoff_models.rst). The SRAM views are typical only, so paths through the SRAMs,
+  the SRAM power and the IR drop are estimates, and the GDS holds no SRAM
+  layout, because the kit has none.
 - Known nit: place_macros.tcl's error for a macro with no signal pin on M4
   reuses the message id FLW 915 of its placement report.
 
@@ -123,12 +142,13 @@ The RTL (rtl/), the testbench (tb/) and design.json are frozen as of commit
 branches (sign-off coverage check). The two branches not reached are the
 `test_mode` arm of the reset synchronizer's bypass, which no functional run
 sets, and the saturation of the byte count in `ckc_ring`, which only a
-ring frame of five bytes or more reaches. No run of the flow since has called for an RTL change: the MAC stage
-registers that synthesis rebuilds without names (runs/r06_route_probes.rst,
-section 4) are listed in the sign-off configuration, since keeping them as
-separate registers in the RTL did not keep their names. From here
-on, an RTL change needs a reason from a report, a review or a failing test,
-and the reason is recorded with the change.
+ring frame of five bytes or more reaches. No run of the flow since has
+called for an RTL change: the MAC stage registers that synthesis rebuilds
+without names (runs/r06_route_probes.rst, section 4) are listed in the
+sign-off configuration, since keeping them as separate registers in the RTL
+did not keep their names. From here on, an RTL change needs a reason from a
+report, a review or a failing test, and the reason is recorded with the
+change.
 
 ## Using the repository
 
@@ -139,20 +159,20 @@ The test command, which CI runs, is
 It runs the model tests, the sign-off checks lock, design, bench, coverage
 and mutants, the testbench at LANES 5, the four-state reset check, the flow
 through the floorplan, the early sign-off run on the floorplan database and
-the floorplan check, each check of the project's own also on a bad input. It
-took 8 minutes 44 seconds from a clean clone of 785ca3f with an empty build
-folder and an empty HOME, most of it in synthesis and the mutants. Other targets: `make model` (Murphi models, outside CI),
+the floorplan check, each check of the project's own also on a bad input.
+@CI_TIME@ Other targets: `make model` (Murphi models, outside CI),
 `make synth`, `make floorplan`, `make place`, `make route`, `make final`,
-`make picture`, `make unit-picture`, `make route-picture`, `make handoff`, `make handoff-compare`, `make xcheck`, `make scan-shift`, `make slvt`, `make slices`,
-`make flow-skew`, and `make signoff THREADS=8`, which rebuilds the block from
-an empty build folder to GDS (flow stages on six to twelve threads, with the
-timing ECO on the routed database, `make flow-eco`, and the clock spread
-trim, `make flow-trim`, before the finishing stage), runs the whole sign-off on THREADS threads and every check of the
-project's own (listed in the Makefile above `SIGNOFF_STEPS`), and builds
-the hand-off views into build/handoff/; about 4.5 hours (r10 took 281
-minutes in all). The ECO's triggers can be
-set with ECO_SETUP_TRIGGER and ECO_HOLD_TRIGGER (ps) in the environment. The block
-is flat, so no flat-timing script across a hierarchy applies.
+`make picture`, `make unit-picture`, `make route-picture`, `make handoff`,
+`make handoff-compare`, `make xcheck`, `make scan-shift`, `make slvt`,
+`make slices`, `make flow-skew`, and `make signoff THREADS=8`, which
+rebuilds the block from an empty build folder to GDS (flow stages on six to
+twelve threads, with the timing ECO on the routed database, `make flow-eco`,
+and the clock spread trim, `make flow-trim`, before the finishing stage),
+runs the whole sign-off on THREADS threads and every check of the project's
+own (listed in the Makefile above `SIGNOFF_STEPS`), and builds the hand-off
+views into build/handoff/; about 4.6 hours (r14 took 278 minutes in all). The ECO's triggers can be set with
+ECO_SETUP_TRIGGER and ECO_HOLD_TRIGGER (ps) in the environment. The block is
+flat, so no flat-timing script across a hierarchy applies.
 
 Tools needed, all installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
@@ -164,9 +184,9 @@ module, Python 3 and, for `make model`, the Debian package rumur.
 | rtl/ | SystemVerilog, one module per file; rtl/models/ has the fakeram models |
 | tb/ | self-checking testbench |
 | model/ | Python reference model, its tests and the Murphi models |
-| doc/ | specification, interface, integration notes, review table |
+| doc/ | specification, interface, integration notes, release note, review table |
 | flow/ | ORFS configuration, Tcl and Python flow scripts, constraints |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | runs/ | run table, run records and layout pictures |
-| scripts/ | project checks (floorplan, LANES 5 testbench) |
+| scripts/ | project checks (floorplan, LANES 5 testbench) and analysis scripts |
 | tests/cases/ | test inputs written by the project |
