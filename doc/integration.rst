@@ -218,15 +218,15 @@ internal resets directly.
 The chains are stitched by location after placement, and their lengths are
 given below.
 
-===========  ==========  ============  ========================
-Chains       Clock       Flops each    Scan-out polarity
-===========  ==========  ============  ========================
-0 to 6       ``clk``     805           inverted
-7            ``clk``     806           true
-8 to 14      ``clk``     805           inverted
-15           ``clk``     806           true
-16           ``ring_clk``  401         inverted
-===========  ==========  ============  ========================
+===========  ============  ============  ========================
+Chains       Clock         Flops each    Scan-out polarity
+===========  ============  ============  ========================
+0 to 6       ``clk``       805           inverted
+7            ``clk``       806           true
+8 to 14      ``clk``       805           inverted
+15           ``clk``       806           true
+16           ``ring_clk``  401           inverted
+===========  ============  ============  ========================
 
 The chains hold 13,283 flops. A load takes 806 shift cycles, 8.06 us at
 100 MHz. The scan flops drive their next flop from QN, so a flop at position
@@ -323,32 +323,32 @@ within its budget.
 
 Slack in ps; ``--`` marks a check that the mode does not make.
 
-==========================  ====  ========  =======  ========  =======  ========  =======
-Ports                       Bits  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
-==========================  ====  ========  =======  ========  =======  ========  =======
-``cr_ready`` (in)              1      13.5     56.6     128.8     43.1     185.0     32.9
-``rd_addr`` (in)              40     225.4     74.4     327.0     46.8     378.5     25.7
-``rd_data`` (in)             640     231.1     62.7     327.1     39.3     376.2     24.3
-``rd_rank`` (in)               2     282.5     81.8     365.3     45.8     406.3     24.0
-``rd_tag`` (in)               12     232.3     68.6     331.0     37.1     380.4     17.2
-``rd_valid`` (in)              1      56.3     92.6     185.7     59.5     257.2     38.7
-``ring_in_data`` (in)          8    4534.2     30.7    4668.6     19.4    4742.2     10.5
-``ring_in_valid`` (in)         1    4409.2     89.2    4575.6     60.2    4668.0     41.7
-``ring_rst_n`` (in)            1     893.4       --     907.2       --     915.0       --
-``rst_n`` (in)                 1     875.6       --     894.2       --     904.1       --
-``scan_en`` (in)               1        --       --        --       --        --       --
-``scan_in`` (in)              17     137.9     13.8     230.5     14.4     277.6      2.1
-``test_mode`` (in)             1        --       --        --       --        --       --
-``cr_data`` (out)            512     266.8     75.4     342.9     51.6     386.8     38.9
-``cr_device`` (out)            4     334.6    147.9     392.7     98.4     429.2     72.4
-``cr_status`` (out)            2     327.5    169.5     388.7    113.1     426.8     83.4
-``cr_tag`` (out)              12     328.8    146.5     390.5     97.2     427.2     71.6
-``cr_valid`` (out)             1     296.6    187.7     366.1    131.1     407.4    101.2
-``queue_almost_full`` (out)     1     342.1    117.7     389.4     79.4     417.9     59.8
-``ring_out_data`` (out)        8    4790.2     88.5    4851.0     59.7    4884.4     42.1
-``ring_out_valid`` (out)       1    4856.5     90.4    4892.8     60.8    4913.0     43.0
-``scan_out`` (out)            17     215.0     80.8     273.9     50.3     311.6     35.5
-==========================  ====  ========  =======  ========  =======  ========  =======
+============================  ====  ========  =======  ========  =======  ========  =======
+Ports                         Bits  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
+============================  ====  ========  =======  ========  =======  ========  =======
+``cr_ready`` (in)                1      13.5     56.6     128.8     43.1     185.0     32.9
+``rd_addr`` (in)                40     225.4     74.4     327.0     46.8     378.5     25.7
+``rd_data`` (in)               640     231.1     62.7     327.1     39.3     376.2     24.3
+``rd_rank`` (in)                 2     282.5     81.8     365.3     45.8     406.3     24.0
+``rd_tag`` (in)                 12     232.3     68.6     331.0     37.1     380.4     17.2
+``rd_valid`` (in)                1      56.3     92.6     185.7     59.5     257.2     38.7
+``ring_in_data`` (in)            8    4534.2     30.7    4668.6     19.4    4742.2     10.5
+``ring_in_valid`` (in)           1    4409.2     89.2    4575.6     60.2    4668.0     41.7
+``ring_rst_n`` (in)              1     893.4       --     907.2       --     915.0       --
+``rst_n`` (in)                   1     875.6       --     894.2       --     904.1       --
+``scan_en`` (in)                 1        --       --        --       --        --       --
+``scan_in`` (in)                17     137.9     13.8     230.5     14.4     277.6      2.1
+``test_mode`` (in)               1        --       --        --       --        --       --
+``cr_data`` (out)              512     266.8     75.4     342.9     51.6     386.8     38.9
+``cr_device`` (out)              4     334.6    147.9     392.7     98.4     429.2     72.4
+``cr_status`` (out)              2     327.5    169.5     388.7    113.1     426.8     83.4
+``cr_tag`` (out)                12     328.8    146.5     390.5     97.2     427.2     71.6
+``cr_valid`` (out)               1     296.6    187.7     366.1    131.1     407.4    101.2
+``queue_almost_full`` (out)      1     342.1    117.7     389.4     79.4     417.9     59.8
+``ring_out_data`` (out)          8    4790.2     88.5    4851.0     59.7    4884.4     42.1
+``ring_out_valid`` (out)         1    4856.5     90.4    4892.8     60.8    4913.0     43.0
+``scan_out`` (out)              17     215.0     80.8     273.9     50.3     311.6     35.5
+============================  ====  ========  =======  ========  =======  ========  =======
 
 The resets are asynchronous, so the constraints give them a maximum delay
 of one ``clk`` period from the port and no hold check, and ``scan_en`` and

@@ -15,28 +15,28 @@ and its figures. Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 28 ps
 uncertainty. Runs before clock-tree synthesis use ideal clocks, so their hold
 column is empty. Area is the standard-cell area without macros.
 
-=====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
-Run    Commit     Stage reached       WNS (ps)  TNS (ns)  Hold    Overflow  DRC    Cells       Area um2
-=====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
-r01    58887e8    synthesis           n/a       n/a       n/a     n/a       n/a    62,687      9,161
-r02    b48af36    detailed placement  -0.2      -0.0002   n/a     0 [1]_    n/a    65,848      n/a
-r03    83b68f9    global route [2]_   +0.1      n/a       -12.5   0         n/a    86,605 [3]_ 20,224
-r04    a125abf    detailed route [4]_ +0.1      0.0       -0.035  0         n/a    87,313 [3]_ n/a
-r04b   588f11d    global route [5]_   -12.0     -0.012    +3.0    0         n/a    n/a         n/a
-r05a   b9ec9e3    detailed route [6]_ +0.23     0.0       +10.0   0         n/a    n/a         n/a
-r05b   7e8a5db    clock tree [7]_     +0.74     0.0       +10.0   n/a       n/a    n/a         n/a
-r06    83a9546    detailed route [8]_ +0.81     0.0       +7.9    0         n/a    87,804 [3]_ n/a
-r07    c7045c8    global route [9]_   +0.70     0.0       +7.6    0         n/a    82,833 [3]_ n/a
-r08    f7712da    sign-off [10]_      -70.4     -8.651    -1.0    0         1      80,904      12,425
-r09    a3171fd    sign-off [11]_      -59.3     -4.342    -4.5    0         0      79,848      12,320
-r10    a652d54    sign-off [12]_      -32.2     -1.005    +8.2    0         0      80,152      12,356
-r11    f26c1ec    sign-off [13]_      +3.4      0.0       +4.1    0         0      80,182      12,359
-r12a   0489dd9    global route [14]_  -19.6     n/a       +10.0   0         n/a    n/a         n/a
-r12c   9ca7ef1    global route [14]_  -38.5     n/a       +10.0   0         n/a    n/a         n/a
-r12d   9ca7ef1    global route [14]_  -41.5     n/a       +4.0    0         n/a    n/a         n/a
-r13    0bba88e    sign-off [15]_      +6.3      n/a       +2.3    0         0      n/a         n/a
-r14    7466464    sign-off [16]_      +3.7      0.0       +2.1    0         0      80,208      12,365
-=====  =========  ==================  ========  ========  ======  ========  =====  ==========  ========
+=====  =========  ===================  ========  ========  ======  ========  =====  ===========  ========
+Run    Commit     Stage reached        WNS (ps)  TNS (ns)  Hold    Overflow  DRC    Cells        Area um2
+=====  =========  ===================  ========  ========  ======  ========  =====  ===========  ========
+r01    58887e8    synthesis            n/a       n/a       n/a     n/a       n/a    62,687       9,161
+r02    b48af36    detailed placement   -0.2      -0.0002   n/a     0 [1]_    n/a    65,848       n/a
+r03    83b68f9    global route [2]_    +0.1      n/a       -12.5   0         n/a    86,605 [3]_  20,224
+r04    a125abf    detailed route [4]_  +0.1      0.0       -0.035  0         n/a    87,313 [3]_  n/a
+r04b   588f11d    global route [5]_    -12.0     -0.012    +3.0    0         n/a    n/a          n/a
+r05a   b9ec9e3    detailed route [6]_  +0.23     0.0       +10.0   0         n/a    n/a          n/a
+r05b   7e8a5db    clock tree [7]_      +0.74     0.0       +10.0   n/a       n/a    n/a          n/a
+r06    83a9546    detailed route [8]_  +0.81     0.0       +7.9    0         n/a    87,804 [3]_  n/a
+r07    c7045c8    global route [9]_    +0.70     0.0       +7.6    0         n/a    82,833 [3]_  n/a
+r08    f7712da    sign-off [10]_       -70.4     -8.651    -1.0    0         1      80,904       12,425
+r09    a3171fd    sign-off [11]_       -59.3     -4.342    -4.5    0         0      79,848       12,320
+r10    a652d54    sign-off [12]_       -32.2     -1.005    +8.2    0         0      80,152       12,356
+r11    f26c1ec    sign-off [13]_       +3.4      0.0       +4.1    0         0      80,182       12,359
+r12a   0489dd9    global route [14]_   -19.6     n/a       +10.0   0         n/a    n/a          n/a
+r12c   9ca7ef1    global route [14]_   -38.5     n/a       +10.0   0         n/a    n/a          n/a
+r12d   9ca7ef1    global route [14]_   -41.5     n/a       +4.0    0         n/a    n/a          n/a
+r13    0bba88e    sign-off [15]_       +6.3      n/a       +2.3    0         0      n/a          n/a
+r14    7466464    sign-off [16]_       +3.7      0.0       +2.1    0         0      80,208       12,365
+=====  =========  ===================  ========  ========  ======  ========  =====  ===========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
    which is not a stage of the flow.
