@@ -17,8 +17,8 @@
 #
 #   plan   reads the ECO's database (5_5_eco.odb), extracts it, and in rounds
 #          swaps the cells whose subtrees end above a window 28 ps deep that
-#          starts at the earliest flop, as long as the subtree's earliest flop
-#          stays in the window. Where a round leaves hold under its floor
+#          starts at the earliest flop (found again after each round), as
+#          long as the subtree's earliest flop stays in the window. Where a round leaves hold under its floor
 #          (the worse of the value before and 2 ps), the swaps above the
 #          launch flops of the failing hold paths are undone and not tried
 #          again; an input's launch is the clock pin that its delay names
@@ -350,6 +350,10 @@ switch $step {
         lappend swaps [list [[lindex $entry 0] getName] [[[lindex $entry 0] getMaster] getName]]
       }
       trim::report "clk after trim round $round ([llength $made] swaps)" $groups
+      # A round can move the earliest flop, so the window follows it.
+      set low [lindex [trim::arrivals $groups] 0]
+      set high [expr { $low + $window }]
+      utl::info FLW 908 [format "Trim window %.1f to %.1f ps" $low $high]
     }
     trim::report "clk after the trim" $groups
     foreach name [sta::scenes] {
