@@ -361,20 +361,18 @@ because it ends at the output stage's clock-gate enables.
 
 The release (run r14) carries the open items below, each with its figure.
 
-- Clock spread at SS, 46.7 ps against the 30 ps target (r14). The
-  trim's round after the ECO was undone because it took 1.3 ps of hold
-  (to +1.0 ps under a 2 ps floor) from ``scan_in[0]``, an input launched at
-  the clock of the port register that the constraints name as its
-  reference pin, whose subtree the round had sped up. Three attempts:
-  the trim by whole rounds (27.7 and 28.1 ps on r10's and r11's trees,
-  undone on r13's and r14's), the undo by hold path of the release commit (found
-  nothing, since it skipped paths from ports), and the undo that follows
-  the reference pin (a commit after the release): on r14's ECO database
-  its plan step keeps 134 swaps and reaches 30.8 ps with setup +2.4 ps and
-  hold +2.3 ps, still 0.8 ps over, because the trim's window stays at the
-  first round's earliest flop. That change has not run through ``make signoff``.
-  The port registers are unaffected (20.3 ps around their mean, limit
-  47.1 ps).
+- Clock spread at SS, 46.7 ps against the 30 ps target (r14). The trim's
+  round after the ECO was undone because it took 1.3 ps of hold (to
+  +1.0 ps under a 2 ps floor) from ``scan_in[0]``, an input launched at the
+  clock of the port register that the constraints name as its reference
+  pin, whose subtree the round had sped up. Two changes to the trim after
+  the release (an input's launch taken at its reference pin, and the
+  window started again at the earliest flop after each round) reach
+  27.8 ps with setup +2.4 ps and hold +3.7 ps in the trim's plan step on
+  r14's ECO database, and the database trimmed so (run r15) passes the
+  whole sign-off run with 27.8 ps at SS and 24.2 ps at FF; they are not in
+  the release. The port registers are
+  unaffected (20.3 ps around their mean, limit 47.1 ps).
 - Thin margins: setup +3.7 ps at SS, hold +2.1 ps at FF (``scan_in[0]`` into
   chain 0) and ``cr_ready`` setup +13.5 ps at SS. r13 and r14 parted at the
   ECO's reroute of 593 nets (+6.3 against +3.7 ps of setup), the one step

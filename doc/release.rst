@@ -99,6 +99,6 @@ The release carries the limitations below.
   scan input of chain 0. The parent should time hold at ``scan_in`` with
   the block's models and its own scan wiring.
 * The ECO's retry after DRT-1231 has never run on the block.
-* Commits after the release change the flow (5b0d33a, the trim's undo by
-  reference pin) and have not been run through ``make signoff``; the
-  release is the build of 7466464.
+* Commits after the release change the flow (5b0d33a and aaec253, the
+  clock spread trim) and have not been run through a whole ``make
+  signoff``; the release is the build of 7466464.

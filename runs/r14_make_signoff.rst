@@ -149,7 +149,7 @@ at a port, so it found no swap to undo.
 
 Change after r14. The trim now takes an input's launch to be its reference
 register's clock, and leaves a swap that was undone for hold out of later
-rounds (the commit after the release). Its plan step on r14's ECO database,
+rounds (5b0d33a, after the release). Its plan step on r14's ECO database,
 in a separate folder and not through ``make signoff``:
 
 .. code-block:: text
@@ -163,12 +163,54 @@ in a separate folder and not through ``make signoff``:
    Trim, corner fast: worst setup 190.7 ps, worst hold 2.3 ps
    Trim: 134 clock cells swapped to SLVT
 
-Rounds 4 to 6 each swapped one cell and undid it for hold. The spread would
-come to 30.8 ps, still 0.8 ps over the target, because the window stays
+Rounds 4 to 6 each swapped one cell and undid it for hold. The spread came
+to 30.8 ps, still 0.8 ps over the target, because the window stayed
 anchored at the first round's earliest flop while round 1 moved that flop
 2.9 ps earlier, and after round 7 no subtree was left whose earliest flop
-would stay in the window. The change has not yet run through ``make
-signoff``, so the release database is r14's, untrimmed.
+would stay in the window.
+
+A second change after r14 (aaec253) starts the window again at the
+earliest flop after each round. Its plan step on the same database:
+
+.. code-block:: text
+
+   clk after trim round 1 (72 swaps): 12886 flops, SS arrival 447.4 to 487.8 ps, spread 40.4 ps; setup 2.5 ps, hold 2.3 ps
+   clk after trim round 2 (52 swaps): 12886 flops, SS arrival 446.8 to 483.2 ps, spread 36.3 ps; setup 2.4 ps, hold 3.7 ps
+   clk after trim round 3 (20 swaps): 12886 flops, SS arrival 446.9 to 477.8 ps, spread 30.9 ps; setup 2.4 ps, hold 3.7 ps
+   clk after trim round 4 (3 swaps):  12886 flops, SS arrival 446.9 to 474.7 ps, spread 27.8 ps; setup 2.4 ps, hold 3.7 ps
+   Trim, corner slow: worst setup 2.4 ps, worst hold 15.8 ps
+   Trim, corner fast: worst setup 192.9 ps, worst hold 3.7 ps
+   Trim: 147 clock cells swapped to SLVT
+
+Neither change ran within r14, so the release database is r14's,
+untrimmed. Run r15 then took r14's build folder from its ECO
+database on, with a clone moved to aaec253: ``make flow-all THREADS=8``
+redid only the trim (the same plan as above, 147 swaps) and the finishing
+stage, and ``make signoff-run THREADS=8`` ran the whole sign-off on the
+result in 21 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+======================  =====================  =====================
+Figure                  r14 (release)          r15 (trimmed)
+======================  =====================  =====================
+setup/func/SS           +3.7 ps                +2.4 ps
+hold/func/SS, TT, FF    +13.8, +13.9, +2.1 ps  +11.0, +11.3, +2.6 ps
+clk late spread, SS     46.7 ps                27.8 ps
+clk early spread, FF    28.5 ps                24.2 ps
+late to early, SS       100.3 ps               87.4 ps
+port skew, clk, SS      20.3 ps                12.2 ps
+mean arrival, clk, SS   443.8 ps               433.1 ps
+IR drop, VDD            2.255%                 2.255%
+power at TT             66.18 mW               66.28 mW
+======================  =====================  =====================
+
+The spreads are clock_view.tcl's on each run's sign-off timing setup. r15
+meets the 30 ps target at SS. It is not a ``make signoff`` from a clean
+checkout, and the project's own checks (scan shift, slices, SLVT share,
+floorplan, hand-off views) were not run on its database.
 
 6 Sign-off run
 ==============
@@ -287,8 +329,9 @@ sign-off run 1,233 s.
 ==================================
 
 * The clock spread at SS, 46.7 ps against the project's 30 ps target
-  (sections 5 and 7). The change after r14 reaches 30.8 ps in its plan
-  step on r14's database and has not run through ``make signoff``.
+  (sections 5 and 7). The two trim changes after r14 reach 27.8 ps in the
+  plan step on r14's database and have not run through a whole ``make
+  signoff``.
 * Setup +3.7 ps at SS and hold +2.1 ps at FF are thin. The ECO's reroute
   did not repeat exactly between r13 and r14 at the same thread counts
   (section 4).
@@ -304,9 +347,9 @@ Not checked or not run:
 * The lock check was not applicable in the run within ``make signoff``,
   whose clone had no lock beside it; the release run compared it.
 * The ECO's retry after DRT-1231 did not run, since no DRT-1231 came.
-* The trim change after r14 was judged by its plan step alone: no apply,
-  finishing, sign-off run or project check has run on a database trimmed
-  by it.
+* The trim changes after r14 were judged by their plan step and by r15's
+  sign-off run; the project's own checks were not run on r15's database,
+  and no ``make signoff`` from a clean checkout has run with them.
 * The clock-to-output residue of the models (runs/r14_handoff_models.rst)
   was not traced.
 * The block is flat, so the flat-timing script across a hierarchy does not

@@ -36,6 +36,7 @@ r12c   9ca7ef1    global route [14]_   -38.5     n/a       +10.0   0         n/a
 r12d   9ca7ef1    global route [14]_   -41.5     n/a       +4.0    0         n/a    n/a          n/a
 r13    0bba88e    sign-off [15]_       +6.3      n/a       +2.3    0         0      n/a          n/a
 r14    7466464    sign-off [16]_       +3.7      0.0       +2.1    0         0      80,208       12,365
+r15    aaec253    sign-off [17]_       +2.4      0.0       +2.6    0         0      80,208       12,365
 =====  =========  ===================  ========  ========  ======  ========  =====  ===========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -100,6 +101,10 @@ r14    7466464    sign-off [16]_       +3.7      0.0       +2.1    0         0  
 .. [16] ``make signoff THREADS=8`` on a clean clone of 7466464, the release
    run: SIGNOFF PASS with signoff/pending empty, every project check
    passing, and the clock spread at SS (46.7 ps) over its 30 ps target.
+.. [17] r14's build folder from its ECO database on, with the clock trim of
+   aaec253 and the finishing stage (``make flow-all``), then the whole
+   sign-off run: SIGNOFF PASS, clock spread 27.8 ps at SS. Not a ``make
+   signoff`` from a clean checkout; the project's own checks were not run.
 
 2 Records
 =========

@@ -27,8 +27,10 @@ come from `make handoff`, and doc/integration.rst is written for it.
 
 One target of the project's own is missed: the spread of the clk flops'
 late arrivals at SS is 46.7 ps against 30 ps, because the spread trim after
-the ECO was undone for hold (see Open). Commit 5b0d33a, after the release,
-changes the trim and has not been run through `make signoff`.
+the ECO was undone for hold (see Open). Commits 5b0d33a and aaec253, after
+the release, change the trim: on r14's ECO database (run r15) the trimmed
+block spreads 27.8 ps and passes the whole sign-off run, but it has not
+been built by one `make signoff` from a clean checkout.
 
 ## Targets and results
 
@@ -92,16 +94,19 @@ Open, each with its figure and cause:
   trim's round after the ECO was undone because it took 1.3 ps of hold
   (to +1.0 ps under a 2 ps floor) from `scan_in[0]`, an input launched at
   the clock of the port register that the constraints name as its
-  reference pin, whose subtree the round had sped up. Three attempts:
-  the trim by whole rounds (27.7 and 28.1 ps on r10's and r11's trees,
-  undone on r13's and r14's), the undo by hold path of 7466464 (found
-  nothing, since it skipped paths from ports), and the undo that follows
-  the reference pin (5b0d33a, after the release): on r14's ECO database
-  its plan step keeps 134 swaps and reaches 30.8 ps with setup +2.4 ps and
-  hold +2.3 ps, still 0.8 ps over, because the trim's window stays at the
-  first round's earliest flop. 5b0d33a has not run through `make signoff`.
-  The port registers are unaffected (20.3 ps around their mean, limit
-  47.1 ps).
+  reference pin, whose subtree the round had sped up. Attempts: the trim
+  by whole rounds (27.7 and 28.1 ps on r10's and r11's trees, undone on
+  r13's and r14's); the undo by hold path of 7466464 (found nothing, since
+  it skipped paths from ports); the undo that follows the reference pin
+  (5b0d33a), 30.8 ps in the trim's plan step on r14's ECO database; and,
+  with the window started again at the earliest flop after each round
+  (aaec253), 27.8 ps with setup +2.4 ps and hold +3.7 ps in that plan step.
+  Run r15 took r14's build from its ECO database with aaec253's trim and
+  the finishing stage, then the whole sign-off run: `SIGNOFF PASS` (29
+  passed), spread 27.8 ps at SS and 24.2 ps at FF, setup +2.4 ps, hold
+  +2.6 ps at FF. r15 is not a clean `make signoff`, and the project's own
+  checks were not run on it, so the release stays r14. The port registers are unaffected (20.3 ps around their mean,
+  limit 47.1 ps).
 - Thin margins: setup +3.7 ps at SS, hold +2.1 ps at FF (`scan_in[0]` into
   chain 0) and `cr_ready` setup +13.5 ps at SS. r13 and r14 parted at the
   ECO's reroute of 593 nets (+6.3 against +3.7 ps of setup), the one step
@@ -160,7 +165,8 @@ It runs the model tests, the sign-off checks lock, design, bench, coverage
 and mutants, the testbench at LANES 5, the four-state reset check, the flow
 through the floorplan, the early sign-off run on the floorplan database and
 the floorplan check, each check of the project's own also on a bad input.
-@CI_TIME@ Other targets: `make model` (Murphi models, outside CI),
+It took 8 minutes 36 seconds from a clean clone of 5b0d33a with an empty
+build folder and an empty HOME, most of it in synthesis and the mutants. Other targets: `make model` (Murphi models, outside CI),
 `make synth`, `make floorplan`, `make place`, `make route`, `make final`,
 `make picture`, `make unit-picture`, `make route-picture`, `make handoff`,
 `make handoff-compare`, `make xcheck`, `make scan-shift`, `make slvt`,
