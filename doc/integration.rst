@@ -55,20 +55,19 @@ The port budgets of Maracayo-CKC Specification, section 15.2, count from the
 mean arrival of ``clk`` at the block's port registers. The parent balances
 its clock tree against that delay so that the scheduler's and the controller
 partition's registers see the same budgets. The table below gives the
-arrivals on the release run, run r14, as the sign-off run reports them.
+arrivals on the release run, run r16, as the sign-off run reports them.
 
 ==========================================  ==========  ==========  ==========
 Clock arrival (ps)                          SS          TT          FF
 ==========================================  ==========  ==========  ==========
-``clk``, mean over the port registers       443.8       335.6       273.9
+``clk``, mean over the port registers       433.2       329.5       270.7
 ``ring_clk``, mean over the port registers  131.9       96.4        76.2
 ==========================================  ==========  ==========  ==========
 
-Over all flops on ``clk``, the late arrivals at SS spread 46.7 ps and the
-early arrivals at FF 28.5 ps, against the block's skew target of 30 ps,
-which the release therefore misses at SS (section 13). The port registers
-themselves lie within 20.3 ps of their mean at SS (sign-off's port skew
-check, limit 47.1 ps), so the port budgets are not affected.
+Over all flops on ``clk``, the late arrivals at SS spread 27.8 ps and the
+early arrivals at FF 24.0 ps, within the block's skew target of 30 ps. The
+port registers themselves lie within 12.3 ps of their mean at SS (sign-off's
+port skew check, limit 47.1 ps).
 The Liberty models give the earliest and latest insertion over every clock
 sink instead, and those fall on the SRAM clock pins (section 11).
 
@@ -251,7 +250,7 @@ leaves of the chip's limit (2% of a 5% chip limit, for example). The macro
 powers in the block's analysis are estimates.
 
 The supply pins are the M9 straps of the mesh, 16 of VDD and 17 of VSS,
-which run across the block from south to north. On run r14 the block's
+which run across the block from south to north. On run r16 the block's
 own drop at TT was
 2.26% on VDD (15.8 mV) and 2.09% on VSS, so the block uses about
 three quarters of its 3% allowance.
@@ -264,9 +263,9 @@ cycles.
 =====================================  ===============  ===============
 Power at the workload's activity       One instance     24 instances
 =====================================  ===============  ===============
-Total                                  66.2 mW          1.59 W
+Total                                  66.3 mW          1.59 W
 SRAM macros (estimates)                33.3 mW          0.80 W
-Clock network                          8.1 mW           0.19 W
+Clock network                          8.2 mW           0.20 W
 Leakage                                1.0 mW           0.02 W
 =====================================  ===============  ===============
 
@@ -276,7 +275,7 @@ Leakage                                1.0 mW           0.02 W
 
 ``make handoff`` builds the views into build/handoff/ from the final database
 of ``make signoff``, which ends by building them, and checks each one by
-parsing it. They are listed below, with their contents on run r14.
+parsing it. They are listed below, with their contents on run r16.
 
 ==============================  ===============================================
 View                            Contents
@@ -304,16 +303,21 @@ late derates and 28 ps of setup and 8 ps of hold uncertainty on ``clk``).
 Arcs that pass through an SRAM rest on its typical-only view and are
 estimates. The models give the extremes of the clock insertion over all
 sinks, which fall on SRAM clock pins. The port budgets count from the mean
-arrival at the port registers, which on r14 is 443.8 ps at SS, 335.6 ps at
-TT and 273.9 ps at FF for ``clk``, and 131.9, 96.4 and 76.2 ps for
+arrival at the port registers, which on r16 is 433.2 ps at SS, 329.5 ps at
+TT and 270.7 ps at FF for ``clk``, and 131.9, 96.4 and 76.2 ps for
 ``ring_clk`` (section 2). ``make handoff-compare`` times the models against
-the database (runs/r14_handoff_models.rst).
+the database (runs/r14_handoff_models.rst). Their clock-to-output arcs
+leave out the wire from each output's port buffer to its pin, which they
+carry only as pin capacitance: up to 35.7 ps at SS on ``cr_valid``, and
+more than 10 ps on 30 outputs, all of ``cr_data``, ``cr_valid`` and
+``queue_almost_full`` (runs/r16_make_signoff.rst, section 11). The parent
+should add that wire to those arcs or take them from the block's SPEF.
 
 
 12 Port budgets as met
 ======================
 
-The table gives the worst slack of each group of ports on run r14, timed
+The table gives the worst slack of each group of ports on run r16, timed
 with the sign-off run's own libraries, extraction and constraints of mode
 ``func`` at each corner (``scripts/analysis/port_slack.tcl``). Inputs are
 timed from the port and outputs to the port, with the external delays of
@@ -326,28 +330,28 @@ Slack in ps; ``--`` marks a check that the mode does not make.
 ============================  ====  ========  =======  ========  =======  ========  =======
 Ports                         Bits  SS setup  SS hold  TT setup  TT hold  FF setup  FF hold
 ============================  ====  ========  =======  ========  =======  ========  =======
-``cr_ready`` (in)                1      13.5     56.6     128.8     43.1     185.0     32.9
-``rd_addr`` (in)                40     225.4     74.4     327.0     46.8     378.5     25.7
-``rd_data`` (in)               640     231.1     62.7     327.1     39.3     376.2     24.3
-``rd_rank`` (in)                 2     282.5     81.8     365.3     45.8     406.3     24.0
-``rd_tag`` (in)                 12     232.3     68.6     331.0     37.1     380.4     17.2
-``rd_valid`` (in)                1      56.3     92.6     185.7     59.5     257.2     38.7
+``cr_ready`` (in)                1      16.1     46.1     130.5     37.3     186.5     30.3
+``rd_addr`` (in)                40     228.4     72.7     328.3     46.6     379.6     26.2
+``rd_data`` (in)               640     230.0     66.6     326.9     41.6     376.8     26.1
+``rd_rank`` (in)                 2     285.5     80.1     366.6     45.6     407.4     24.5
+``rd_tag`` (in)                 12     235.3     67.0     332.4     36.9     381.5     17.7
+``rd_valid`` (in)                1      54.3     95.3     185.0     61.6     257.4     40.3
 ``ring_in_data`` (in)            8    4534.2     30.7    4668.6     19.4    4742.2     10.5
 ``ring_in_valid`` (in)           1    4409.2     89.2    4575.6     60.2    4668.0     41.7
 ``ring_rst_n`` (in)              1     893.4       --     907.2       --     915.0       --
 ``rst_n`` (in)                   1     875.6       --     894.2       --     904.1       --
 ``scan_en`` (in)                 1        --       --        --       --        --       --
-``scan_in`` (in)                17     137.9     13.8     230.5     14.4     277.6      2.1
+``scan_in`` (in)                17     148.6     11.0     236.8     14.2     281.4      2.6
 ``test_mode`` (in)               1        --       --        --       --        --       --
-``cr_data`` (out)              512     266.8     75.4     342.9     51.6     386.8     38.9
-``cr_device`` (out)              4     334.6    147.9     392.7     98.4     429.2     72.4
-``cr_status`` (out)              2     327.5    169.5     388.7    113.1     426.8     83.4
-``cr_tag`` (out)                12     328.8    146.5     390.5     97.2     427.2     71.6
-``cr_valid`` (out)               1     296.6    187.7     366.1    131.1     407.4    101.2
-``queue_almost_full`` (out)      1     342.1    117.7     389.4     79.4     417.9     59.8
+``cr_data`` (out)              512     261.8     78.2     339.6     52.5     384.3     38.9
+``cr_device`` (out)              4     333.3    150.3     391.8     99.6     428.2     72.7
+``cr_status`` (out)              2     326.1    172.0     387.7    114.3     425.8     83.7
+``cr_tag`` (out)                12     327.5    148.9     389.5     98.4     426.2     72.0
+``cr_valid`` (out)               1     285.9    198.3     359.9    136.9     403.6    103.9
+``queue_almost_full`` (out)      1     331.4    128.2     383.1     85.2     414.1     62.5
 ``ring_out_data`` (out)          8    4790.2     88.5    4851.0     59.7    4884.4     42.1
 ``ring_out_valid`` (out)         1    4856.5     90.4    4892.8     60.8    4913.0     43.0
-``scan_out`` (out)              17     215.0     80.8     273.9     50.3     311.6     35.5
+``scan_out`` (out)              17     209.9     91.4     273.3     56.1     311.1     38.1
 ============================  ====  ========  =======  ========  =======  ========  =======
 
 The resets are asynchronous, so the constraints give them a maximum delay
@@ -359,35 +363,25 @@ because it ends at the output stage's clock-gate enables.
 13 Open items
 =============
 
-The release (run r14) carries the open items below, each with its figure.
+The release (run r16) carries the open items below, each with its figure.
 
-- Clock spread at SS, 46.7 ps against the 30 ps target (r14). The trim's
-  round after the ECO was undone because it took 1.3 ps of hold (to
-  +1.0 ps under a 2 ps floor) from ``scan_in[0]``, an input launched at the
-  clock of the port register that the constraints name as its reference
-  pin, whose subtree the round had sped up. Two changes to the trim after
-  the release (an input's launch taken at its reference pin, and the
-  window started again at the earliest flop after each round) reach
-  27.8 ps with setup +2.4 ps and hold +3.7 ps in the trim's plan step on
-  r14's ECO database, and the database trimmed so (run r15) passes the
-  whole sign-off run with 27.8 ps at SS and 24.2 ps at FF; they are not in
-  the release. The port registers are
-  unaffected (20.3 ps around their mean, limit 47.1 ps).
-- Thin margins: setup +3.7 ps at SS, hold +2.1 ps at FF (``scan_in[0]`` into
-  chain 0) and ``cr_ready`` setup +13.5 ps at SS. r13 and r14 parted at the
-  ECO's reroute of 593 nets (+6.3 against +3.7 ps of setup), the one step
-  that did not repeat exactly at the pinned thread count.
+- Thin margins: setup +5.5 ps at SS, hold +2.6 ps at FF (``scan_in[0]`` into
+  chain 0) and ``cr_ready`` setup +16.1 ps at SS. The ECO's reroute does not
+  repeat exactly from the same inputs (r14 and r16 differ by 2.6 ps of setup
+  before the trim), so a rebuild can differ by a few ps of slack.
 - Hold cells: 8,215 from the tree's repair, 179 from global route and 7
   from the ECO, about a tenth of the cells, most on scan hops between clock
   leaves (r12). The leaf scan order halved the tree's share but cost about
   20 ps of setup at global route (r12c), so it is off (``SCAN_LEAF_ORDER = 0``);
   the 10 ps hold margin of the repairs is not reduced.
-- Clock insertion is about 444 ps at SS (mean at the port registers), half
+- Clock insertion is about 433 ps at SS (mean at the port registers), half
   the period. With the 5% derates, the latest late and the earliest early
-  clk flop lie 100.3 ps apart at SS, 53.6 ps more than the late spread
-  (clock_view.tcl). The insertion was not lowered.
+  clk flop lie 87.3 ps apart at SS. The slowest unpadded clock paths end at
+  gated flops with three buffer levels below their gate, and every other
+  path is padded up to them (runs/r16_make_signoff.rst, section 9). The
+  insertion was not lowered.
 - The ECO's swap step reads slew with both corners loaded, which misses FF
-  slews; its repair's 10% slew margin cleared them in r14 (worst 0.274 ns
+  slews; its repair's 10% slew margin cleared them in r16 (worst 0.273 ns
   at FF).
 - The ECO's retry after DRT-1231 has never run on the block: no DRT-1231
   has come since r09.
@@ -397,11 +391,11 @@ The release (run r14) carries the open items below, each with its figure.
   section 17): a division step used only to rebuild the check symbol, the
   ``configured`` term of the flag, which ``enable`` implies, and a snapshot
   arming bit that only a reset shorter than the 40 ns minimum could expose.
-- The Liberty models carry no derate and no clock uncertainty;
-  with the database's derate divided out, their clock-to-output arcs still
-  differ from the database by up to 30 ps at SS (``cr_valid``), for a cause
-  not yet found (runs/r14_handoff_models.rst). The SRAM views are typical only, so paths through the SRAMs,
-  the SRAM power and the IR drop are estimates, and the GDS holds no SRAM
+- The Liberty models carry no derate and no clock uncertainty, and their
+  clock-to-output arcs leave out the port buffers' wires to their pins, up
+  to 35.7 ps at SS (section 11); the port buffers were not moved to their
+  pins. The SRAM views are typical only, so paths through the SRAMs, the
+  SRAM power and the IR drop are estimates, and the GDS holds no SRAM
   layout, because the kit has none.
 - Known nit: place_macros.tcl's error for a macro with no signal pin on M4
   reuses the message id FLW 915 of its placement report.

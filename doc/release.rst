@@ -1,30 +1,40 @@
 .. ===========================================================================
    release.rst
-   Release 1.0 of maracayo_ckc
+   Release 1.1 of maracayo_ckc
    ===========================================================================
 
 =========================
-Maracayo-CKC Release 1.0
+Maracayo-CKC Release 1.1
 =========================
 
 1 Release
 =========
 
-Release 1.0 of ``maracayo_ckc`` is the block built by ``make signoff
-THREADS=8`` from a clean checkout of commit 7466464 with an empty build
-folder, run r14 (runs/r14_make_signoff.rst). The RTL and the testbench
-are those of commit 2c9eb0b, frozen since. The release run of the sign-off command on
-that build gave the line below.
+Release 1.1 of ``maracayo_ckc`` is the block built by ``make signoff
+THREADS=8`` from a clean checkout of commit f13d1f1 with an empty build
+folder, run r16 (runs/r16_make_signoff.rst). The RTL and the testbench are
+those of commit 2c9eb0b, frozen since. Within ``make signoff`` the sign-off
+run, with the lock compared, gave the first line below, and the release run
+of the sign-off command on the same build gave the second.
 
 .. code-block:: text
 
    SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release run compared the lock, and its report marks the run as a
-release (``"release": true``, nothing left unrun). Nothing was open:
-signoff/pending is empty. The block is therefore signed off at its limits.
-The one target of the project's own that it misses, the clock spread at SS
-(46.7 ps against 30 ps), is not a sign-off limit and is listed in section 4.
+The release run's report marks the run as a release (``"release": true``,
+nothing left unrun). Nothing was open: signoff/pending is empty. The block
+is signed off at its limits, and it meets the project's own targets,
+including the clock spread at SS (27.8 ps against 30 ps).
+
+Release 1.0 was run r14 (commit 7466464). It signed off the same way but
+missed the clock spread target (46.7 ps at SS), because its spread trim
+after the ECO was undone for hold. The flow of release 1.1 differs from
+that of 1.0 only in the trim (commits 5b0d33a and aaec253), which swapped
+148 clock cells of the tree to their SLVT twins after the ECO. Every stage
+before the ECO's reroute gave the same results in both runs; the reroute
+took another course in each (setup +6.3 ps before the trim in r16, +3.7 ps
+in r14).
 
 
 2 What is signed off
@@ -34,12 +44,12 @@ The sign-off command checked the items below on the release build, each at
 its limit from the specification.
 
 ======================================  ===========================================
-Item                                    Release build (r14)
+Item                                    Release build (r16)
 ======================================  ===========================================
-Setup, 941 ps at SS / TT / FF           +3.7 / +128.8 / +185.0 ps
-Hold at SS / TT / FF                    +13.8 / +13.9 / +2.1 ps
+Setup, 941 ps at SS / TT / FF           +5.5 / +130.5 / +186.5 ps
+Hold at SS / TT / FF                    +11.0 / +11.5 / +2.6 ps
 Data slew and capacitance               0 pins over at every corner
-Clock slew at TT, port skew at SS       51.8 ps (limit 60), 20.3 ps (limit 47.1)
+Clock slew at TT, port skew at SS       51.8 ps (limit 60), 12.3 ps (limit 47.1)
 Port budgets, modes func and shift      met at every corner
 Routing, DRC, LVS                       0 violations, pass, pass
 Static IR drop                          2.26% VDD, 2.09% VSS (limit 3%)
@@ -53,8 +63,9 @@ Die area                                35,580 um2 (limit 35,580)
 The project's own checks passed on the same database, each also failing
 on its bad input: the floorplan and chain check, the scan shift simulation
 through all 17 chains, the four-state reset check, the LANES 5 bench, the
-SLVT share, the slice measure and the hand-off view check. The project's
-clock spread target is missed (section 4).
+SLVT share, the slice measure and the hand-off view check. The clock spread
+over the clk flops, read by clock_view.tcl in the sign-off run's own timing
+setup, is 27.8 ps at SS (late arrivals) and 24.0 ps at FF (early arrivals).
 
 
 3 Views
@@ -64,7 +75,7 @@ clock spread target is missed (section 4).
 database, and ``make signoff`` ends by building them. None of them is
 committed. Their contents are given in Maracayo-CKC Integration Notes,
 section 11, and the comparison of the Liberty models with the database's
-own timing in runs/r14_handoff_models.rst.
+own timing in runs/r14_handoff_models.rst and runs/r16_make_signoff.rst.
 
 
 4 Known misses and limitations
@@ -83,22 +94,20 @@ The release carries the limitations below.
   and IR analysis are the specification's estimates.
 * The GDS holds no SRAM layout, because the kit has none, so DRC and LVS
   cover the standard cells and the routing around empty macro cells.
-* The Liberty models carry no OCV derate and no clock uncertainty, and
-  their clock-to-output arcs differ from the database's timing, with its
-  derate divided out, by up to 30 ps at SS (``cr_valid``) for a cause not
-  yet found (runs/r14_handoff_models.rst).
+* The Liberty models carry no OCV derate and no clock uncertainty. Their
+  clock-to-output arcs leave out the wire from each output's port buffer to
+  its pin, which they carry only as pin capacitance: up to 35.7 ps at SS on
+  ``cr_valid``, whose port buffer sits 128 um from its pin, and more than
+  10 ps on 30 outputs (runs/r16_make_signoff.rst, section 11).
 * The design is above its planned size: 62,681 synthesized cells against
   about 48,000 at LANES 4, and 80,208 standard cells in the final database,
   8,401 of them hold cells.
-* The block's own clock spread target is missed: the late arrivals at SS
-  over the clk flops spread 46.7 ps against 30 ps, because the spread trim
-  after the ECO was undone (runs/r14_make_signoff.rst, section 5). The
-  target is the specification's clocking section's, not a sign-off limit,
-  and the port registers lie within 20.3 ps of their mean arrival.
-* The margins are thin: setup +3.7 ps at SS and hold +2.1 ps at FF, on the
+* The clock insertion is about 433 ps at SS, half the period; its cause is
+  traced but it was not lowered (runs/r16_make_signoff.rst, section 9).
+* The margins are thin: setup +5.5 ps at SS and hold +2.6 ps at FF, on the
   scan input of chain 0. The parent should time hold at ``scan_in`` with
   the block's models and its own scan wiring.
+* The ECO's reroute does not repeat exactly from the same inputs (r14 and
+  r16 differ by 2.6 ps of setup before the trim), so a rebuild of this
+  release can differ by a few ps of slack.
 * The ECO's retry after DRT-1231 has never run on the block.
-* Commits after the release change the flow (5b0d33a and aaec253, the
-  clock spread trim) and have not been run through a whole ``make
-  signoff``; the release is the build of 7466464.

@@ -37,6 +37,7 @@ r12d   9ca7ef1    global route [14]_   -41.5     n/a       +4.0    0         n/a
 r13    0bba88e    sign-off [15]_       +6.3      n/a       +2.3    0         0      n/a          n/a
 r14    7466464    sign-off [16]_       +3.7      0.0       +2.1    0         0      80,208       12,365
 r15    aaec253    sign-off [17]_       +2.4      0.0       +2.6    0         0      80,208       12,365
+r16    f13d1f1    sign-off [18]_       +5.5      0.0       +2.6    0         0      80,208       12,365
 =====  =========  ===================  ========  ========  ======  ========  =====  ===========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -105,6 +106,9 @@ r15    aaec253    sign-off [17]_       +2.4      0.0       +2.6    0         0  
    aaec253 and the finishing stage (``make flow-all``), then the whole
    sign-off run: SIGNOFF PASS, clock spread 27.8 ps at SS. Not a ``make
    signoff`` from a clean checkout; the project's own checks were not run.
+.. [18] ``make signoff`` from a clean clone of f13d1f1 (the trim of
+   aaec253): SIGNOFF PASS with the lock compared, every check of the
+   project's own passing, clock spread 27.8 ps at SS. Release 1.1.
 
 2 Records
 =========
@@ -140,3 +144,6 @@ r15    aaec253    sign-off [17]_       +2.4      0.0       +2.6    0         0  
   cause of the trim's undo.
 * ``r14_handoff_models.rst``: r14's hand-off views and their Liberty models
   against the database's own timing.
+* ``r16_make_signoff.rst``: ``make signoff`` from a clean checkout with the
+  clock trim of aaec253, release 1.1; where the clock insertion goes, and
+  the cause of the models' clock-to-output residue.

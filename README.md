@@ -9,63 +9,60 @@ hypothesis per pass, and returned corrected or poisoned. The block is hardened
 flat in ASAP7 at 1.0625 GHz (941 ps) with six fakeram macros, and is instanced
 24 times in the memory controller.
 
-![Placement by unit, run r14](runs/pictures/units.png)
+![Placement by unit, run r16](runs/pictures/units.png)
 
-The picture shows the final placement of run r14 coloured by unit, with the
+The picture shows the final placement of run r16 coloured by unit, with the
 SRAM macros framed and the signal pins along the south and west edges (the
-routed layout is in runs/pictures/r14_route.png).
+routed layout is in runs/pictures/r16_route.png).
 
-The block is **signed off on run r14**. One `make signoff THREADS=8` in a
-clean clone of 7466464 with an empty build folder built it from the RTL to
+The block is **signed off on run r16**. One `make signoff THREADS=8` in a
+clean clone of f13d1f1 with an empty build folder built it from the RTL to
 GDS and ran the whole sign-off, which gave
-`SIGNOFF PASS maracayo_ckc: 28 passed` with signoff/pending empty, and
-every check of the project's own, each also on its bad input
-(`signoff: 18 passed, 0 failed`). The release run of the sign-off command
-on that build, `signoff run signoff/maracayo_ckc.toml --release`, gave
-`SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Release 1.0 (doc/release.rst) is that build; its views
-come from `make handoff`, and doc/integration.rst is written for it.
-
-One target of the project's own is missed: the spread of the clk flops'
-late arrivals at SS is 46.7 ps against 30 ps, because the spread trim after
-the ECO was undone for hold (see Open). Commits 5b0d33a and aaec253, after
-the release, change the trim: on r14's ECO database (run r15) the trimmed
-block spreads 27.8 ps and passes the whole sign-off run, but it has not
-been built by one `make signoff` from a clean checkout.
+`SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+with signoff/pending empty and the lock compared, and every check of the
+project's own, each also on its bad input (`signoff: 18 passed, 0 failed`).
+The release run of the sign-off command on that build,
+`signoff run signoff/maracayo_ckc.toml --release`, gave
+`SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (release true, nothing unrun). Release 1.1 (doc/release.rst) is that build; its views come
+from `make handoff`, and doc/integration.rst is written for it. Release 1.0
+was run r14, which missed the clock spread target (46.7 ps); r16 meets it
+(27.8 ps at SS). Commits after f13d1f1 add analysis scripts and records
+only; the flow, constraints and RTL are those that r16 built.
 
 ## Targets and results
 
-Every figure below is from run r14, one `make signoff THREADS=8` in a clean
-clone of 7466464 with an empty build folder (runs/r14_make_signoff.rst),
+Every figure below is from run r16, one `make signoff THREADS=8` in a clean
+clone of f13d1f1 with an empty build folder (runs/r16_make_signoff.rst),
 unless the row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, WNS >= 0 | +3.7 ps (TT +128.8, FF +185.0) | r14, sign-off run |
-| Hold at SS, TT and FF | >= 0 | +13.8, +13.9 and +2.1 ps | r14, sign-off run |
-| Data slew and capacitance | 0.32 ns, 23 fF | 0 pins over at every corner, worst 0.296 ns and 17.9 fF | r14, sign-off run |
-| Clock skew over the clk flops (late arrival at SS) | 30 ps at SS | **46.7 ps, missed** (FF early 28.5 ps); port registers 20.3 ps around their mean (limit 47.1) | r14, clock_view.tcl and sign-off run |
-| Clock slew at TT | 60 ps | 51.8 ps | r14, sign-off run |
-| Global-route overflow | 0 | 0 (1,077,368 um) | r14, flow |
-| Detailed routing | no violation | 0 after six router steps and after the ECO's reroute; sign-off routing, DRC and LVS pass | r14, sign-off run |
-| Static IR drop | <= 3% per rail | 2.26% VDD (15.8 mV), 2.09% VSS | r14, sign-off run |
-| Power, workload at TT | (recorded) | 66.18 mW, of which 33.31 mW SRAM estimates | r14, sign-off run |
-| Die area | <= 35,580 um2 | 35,580 um2 (265.68 x 133.92 um) | r14, sign-off run |
-| Scan chains | 17, no domain crossing | 17 (401 to 806 flops, 13,283 in all); shift simulation passes on the final netlist | r14, make signoff |
-| Four-state reset check | no unknown control output | passes | r14, make signoff |
-| Line interval, 4 lanes | <= 2.0 cycles | 2.000 | r14, sign-off bench |
-| Clean or hinted latency | <= 16 cycles | 14 | r14, sign-off bench |
-| Coverage, lines and branches | >= 90% each | 100% and 99.2% | r14, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r14, sign-off mutants |
-| Placed instances | about 48,000 (ceiling 96,000) | 80,208 standard cells without taps and fill | r14, sign-off run |
-| Synthesized cells, LANES 4 / 5 | nearest 48,000 | 62,681 / 66,491, so LANES = 4 | r01, 58887e8 (r14: 62,681) |
-| SLVT share | <= 32% | 10.9% of 80,208 cells | r14, make signoff |
-| Slice placement after routing | >= 95% within 1 um | 100% of 3,072 | r14, make signoff |
-| Hand-off views | built and parsed | `handoff check: PASS` (GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC) | r14, make signoff |
+| Core clock at SS, setup | 941 ps, WNS >= 0 | +5.5 ps (TT +130.5, FF +186.5) | r16, sign-off run |
+| Hold at SS, TT and FF | >= 0 | +11.0, +11.5 and +2.6 ps | r16, sign-off run |
+| Data slew and capacitance | 0.32 ns, 23 fF | 0 pins over at every corner, worst 0.291 ns and 17.9 fF | r16, sign-off run |
+| Clock skew over the clk flops (late arrival at SS) | 30 ps at SS | 27.8 ps (FF early 24.0 ps); port registers 12.3 ps around their mean (limit 47.1) | r16, clock_view.tcl and sign-off run |
+| Clock slew at TT | 60 ps | 51.8 ps | r16, sign-off run |
+| Global-route overflow | 0 | 0 (1,077,368 um) | r16, flow |
+| Detailed routing | no violation | 0 after six router steps and after the ECO's reroute; sign-off routing, DRC and LVS pass | r16, sign-off run |
+| Static IR drop | <= 3% per rail | 2.26% VDD (15.8 mV), 2.09% VSS | r16, sign-off run |
+| Power, workload at TT | (recorded) | 66.28 mW, of which 33.31 mW SRAM estimates | r16, sign-off run |
+| Die area | <= 35,580 um2 | 35,580 um2 (265.68 x 133.92 um) | r16, sign-off run |
+| Scan chains | 17, no domain crossing | 17 (401 to 806 flops, 13,283 in all); shift simulation passes on the final netlist | r16, make signoff |
+| Four-state reset check | no unknown control output | passes | r16, make signoff |
+| Line interval, 4 lanes | <= 2.0 cycles | 2.000 | r16, sign-off bench |
+| Clean or hinted latency | <= 16 cycles | 14 | r16, sign-off bench |
+| Coverage, lines and branches | >= 90% each | 100% and 99.2% | r16, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r16, sign-off mutants |
+| Placed instances | about 48,000 (ceiling 96,000) | 80,208 standard cells without taps and fill | r16, sign-off run |
+| Synthesized cells, LANES 4 / 5 | nearest 48,000 | 62,681 / 66,491, so LANES = 4 | r01, 58887e8 (r16: 62,681) |
+| SLVT share | <= 32% | 11.0% of 80,208 cells | r16, make signoff |
+| Slice placement after routing | >= 95% within 1 um | 100% of 3,072 | r16, make signoff |
+| Hand-off views | built and parsed | `handoff check: PASS` (GDS, LEF, Liberty SS and FF, netlists, SPEF, SDC) | r16, make signoff |
 
 The clock skew figure is the spread of late arrivals at SS, the tree's
 balance, as clock_view.tcl reads it from the sign-off run's own timing
 setup, and it equals the trim's figure. The port budgets count from the
-mean arrival at the port registers (443.8 ps at SS), which sign-off's port
+mean arrival at the port registers (433.2 ps at SS), which sign-off's port
 skew check keeps within 47.1 ps.
 
 ## Status
@@ -79,10 +76,10 @@ command with a scripted floorplan, pin order, macro placement, power grid,
 slice placement, scan stitching by location, a clock tree balanced by
 script, hold repair with the kit's delay cells, a detailed route in single
 router steps, the timing ECO in passes on the routed database, the clock
-spread trim, the hand-off views (`make handoff`: GDS, LEF abstract, Liberty
+spread trim (27.8 ps at SS on r16 against the 30 ps target), the hand-off views (`make handoff`: GDS, LEF abstract, Liberty
 models at SS and FF each written in a session of its own, netlists, SPEF and
 SDC, with a parsing check and its bad input) and their comparison with the
-database's timing (runs/r14_handoff_models.rst), the integration notes
+database's timing (runs/r14_handoff_models.rst, runs/r16_make_signoff.rst), the integration notes
 (doc/integration.rst) and the release note (doc/release.rst), and the
 project's own checks (floorplan and chains, four-state reset check, scan
 shift simulation, SLVT share, slice measure), each seen to fail on a bad
@@ -90,39 +87,39 @@ input.
 
 Open, each with its figure and cause:
 
-- **Clock spread at SS, 46.7 ps against the 30 ps target** (r14). The
-  trim's round after the ECO was undone because it took 1.3 ps of hold
-  (to +1.0 ps under a 2 ps floor) from `scan_in[0]`, an input launched at
-  the clock of the port register that the constraints name as its
-  reference pin, whose subtree the round had sped up. Attempts: the trim
-  by whole rounds (27.7 and 28.1 ps on r10's and r11's trees, undone on
-  r13's and r14's); the undo by hold path of 7466464 (found nothing, since
-  it skipped paths from ports); the undo that follows the reference pin
-  (5b0d33a), 30.8 ps in the trim's plan step on r14's ECO database; and,
-  with the window started again at the earliest flop after each round
-  (aaec253), 27.8 ps with setup +2.4 ps and hold +3.7 ps in that plan step.
-  Run r15 took r14's build from its ECO database with aaec253's trim and
-  the finishing stage, then the whole sign-off run: `SIGNOFF PASS` (29
-  passed), spread 27.8 ps at SS and 24.2 ps at FF, setup +2.4 ps, hold
-  +2.6 ps at FF. r15 is not a clean `make signoff`, and the project's own
-  checks were not run on it, so the release stays r14. The port registers are unaffected (20.3 ps around their mean,
-  limit 47.1 ps).
-- Thin margins: setup +3.7 ps at SS, hold +2.1 ps at FF (`scan_in[0]` into
-  chain 0) and `cr_ready` setup +13.5 ps at SS. r13 and r14 parted at the
-  ECO's reroute of 593 nets (+6.3 against +3.7 ps of setup), the one step
-  that did not repeat exactly at the pinned thread count.
+- Thin margins: setup +5.5 ps at SS, hold +2.6 ps at FF (`scan_in[0]` into
+  chain 0) and `cr_ready` setup +16.1 ps at SS (r16).
+- The ECO's reroute of 593 nets does not repeat exactly at the pinned
+  thread counts: r13 and r16 took one course (+6.3 ps of setup before the
+  trim), r14 another (+3.7 ps), from the same inputs. Its cause was not
+  found.
+- Clock insertion is about 433 ps at SS (mean at the port registers), half
+  the period; with the 5% derates the latest late and the earliest early
+  clk flop lie 87.3 ps apart at SS. It was not lowered. Its cause is traced
+  (scripts/analysis/clock_insertion.tcl on r15's database,
+  runs/r16_make_signoff.rst, section 9): the slowest unpadded clock paths
+  end at gated flops with three buffer levels below their gate (393.7 ps at
+  SS), every other path is padded up to them by the tree builder's delay
+  buffers and the flow's balancing (115 to 163 ps of the insertion), and the
+  trunk above the gates has six levels (245 ps).
 - Hold cells: 8,215 from the tree's repair, 179 from global route and 7
   from the ECO, about a tenth of the cells, most on scan hops between clock
   leaves (r12). The leaf scan order halved the tree's share but cost about
   20 ps of setup at global route (r12c), so it is off (`SCAN_LEAF_ORDER = 0`);
   the 10 ps hold margin of the repairs is not reduced.
-- Clock insertion is about 444 ps at SS (mean at the port registers), half
-  the period. With the 5% derates, the latest late and the earliest early
-  clk flop lie 100.3 ps apart at SS, 53.6 ps more than the late spread
-  (clock_view.tcl). The insertion was not lowered.
+- The Liberty models' clock-to-output arcs read up to 30 ps below the
+  database at SS (`cr_valid`). Cause traced (runs/r16_make_signoff.rst,
+  section 11, on r15's database): the port buffer of `cr_valid` sits
+  128 um from its pin, and write_timing_model carries that wire (35.7 ps)
+  only as pin capacitance; 30 outputs have more than 10 ps of wire between
+  their driver and their pin (scripts/analysis/port_wires.tcl). The port
+  buffers were not moved to their pins. The models carry no derate and no
+  clock uncertainty. The SRAM views are typical only, so paths through the
+  SRAMs, the SRAM power and the IR drop are estimates, and the GDS holds no
+  SRAM layout, because the kit has none.
 - The ECO's swap step reads slew with both corners loaded, which misses FF
-  slews; its repair's 10% slew margin cleared them in r14 (worst 0.274 ns
-  at FF).
+  slews; its repair's 10% slew margin cleared them (worst 0.273 ns at FF in
+  r16).
 - The ECO's retry after DRT-1231 has never run on the block: no DRT-1231
   has come since r09.
 - The design is above its planned size: 62,681 synthesized cells against
@@ -131,12 +128,9 @@ Open, each with its figure and cause:
   section 17): a division step used only to rebuild the check symbol, the
   `configured` term of the flag, which `enable` implies, and a snapshot
   arming bit that only a reset shorter than the 40 ns minimum could expose.
-- The Liberty models carry no derate and no clock uncertainty;
-  with the database's derate divided out, their clock-to-output arcs still
-  differ from the database by up to 30 ps at SS (`cr_valid`), for a cause
-  not yet found (runs/r14_handoff_models.rst). The SRAM views are typical only, so paths through the SRAMs,
-  the SRAM power and the IR drop are estimates, and the GDS holds no SRAM
-  layout, because the kit has none.
+- runs/signoff.csv, the record that the sign-off run compares figures
+  with, still holds r11's figures; r16's sign-off run found every
+  recorded figure within its tolerance (record check passed).
 - Known nit: place_macros.tcl's error for a macro with no signal pin on M4
   reuses the message id FLW 915 of its placement report.
 
@@ -176,7 +170,7 @@ twelve threads, with the timing ECO on the routed database, `make flow-eco`,
 and the clock spread trim, `make flow-trim`, before the finishing stage),
 runs the whole sign-off on THREADS threads and every check of the project's
 own (listed in the Makefile above `SIGNOFF_STEPS`), and builds the hand-off
-views into build/handoff/; about 4.6 hours (r14 took 278 minutes in all). The ECO's triggers can be set with
+views into build/handoff/; about 4.6 hours (r16 took 278 minutes in all). The ECO's triggers can be set with
 ECO_SETUP_TRIGGER and ECO_HOLD_TRIGGER (ps) in the environment. The block is
 flat, so no flat-timing script across a hierarchy applies.
 
