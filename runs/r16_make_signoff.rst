@@ -92,7 +92,10 @@ project's checks ran:
    SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its report marks the run as a release (``"release": true``, nothing
-unrun). Release 1.1 is this build.
+unrun). Release 1.1 is this build. A third run, ``signoff run
+signoff/maracayo_ckc.toml --record -j 8`` (08:54 to 09:16), wrote r16's
+figures to runs/signoff.csv in place of r11's, and itself passed (28
+passed; its record check is not applicable while it writes the record).
 
 =======================  ==============================================================
 Item                     r16 (sign-off run's report.json)

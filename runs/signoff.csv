@@ -1,16 +1,16 @@
 name,figure,value
 maracayo_ckc,bench_line_interval_cycles,2
 maracayo_ckc,bench_max_latency_cycles,14
-maracayo_ckc,cell_area_um2,12359.5
+maracayo_ckc,cell_area_um2,12365.3
 maracayo_ckc,core_area_um2,34721.4
 maracayo_ckc,die_area_um2,35579.9
 maracayo_ckc,excepted_endpoints,5718
 maracayo_ckc,exceptions,20
-maracayo_ckc,hold_slack_ns,0.00412
+maracayo_ckc,hold_slack_ns,0.002617
 maracayo_ckc,max_delays_ns,10.941
 maracayo_ckc,period_ns,0.941
-maracayo_ckc,power_mw,66.5648
-maracayo_ckc,setup_slack_ns,0.003386
+maracayo_ckc,power_mw,66.276
+maracayo_ckc,setup_slack_ns,0.005531
 maracayo_ckc,synth_cells,62681
 maracayo_ckc,timed_endpoints,57260
-maracayo_ckc,wire_length_um,949145
+maracayo_ckc,wire_length_um,949232

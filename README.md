@@ -23,7 +23,9 @@ with signoff/pending empty and the lock compared, and every check of the
 project's own, each also on its bad input (`signoff: 18 passed, 0 failed`).
 The release run of the sign-off command on that build,
 `signoff run signoff/maracayo_ckc.toml --release`, gave
-`SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (release true, nothing unrun). Release 1.1 (doc/release.rst) is that build; its views come
+`SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (release true, nothing unrun), and a run with
+`--record` wrote r16's figures to runs/signoff.csv, the record that later
+sign-off runs compare with. Release 1.1 (doc/release.rst) is that build; its views come
 from `make handoff`, and doc/integration.rst is written for it. Release 1.0
 was run r14, which missed the clock spread target (46.7 ps); r16 meets it
 (27.8 ps at SS). Commits after f13d1f1 add analysis scripts and records
@@ -128,9 +130,6 @@ Open, each with its figure and cause:
   section 17): a division step used only to rebuild the check symbol, the
   `configured` term of the flag, which `enable` implies, and a snapshot
   arming bit that only a reset shorter than the 40 ns minimum could expose.
-- runs/signoff.csv, the record that the sign-off run compares figures
-  with, still holds r11's figures; r16's sign-off run found every
-  recorded figure within its tolerance (record check passed).
 - Known nit: place_macros.tcl's error for a macro with no signal pin on M4
   reuses the message id FLW 915 of its placement report.
 
@@ -159,7 +158,7 @@ It runs the model tests, the sign-off checks lock, design, bench, coverage
 and mutants, the testbench at LANES 5, the four-state reset check, the flow
 through the floorplan, the early sign-off run on the floorplan database and
 the floorplan check, each check of the project's own also on a bad input.
-It took 8 minutes 36 seconds from a clean clone of 5b0d33a with an empty
+It took 9 minutes 16 seconds from a clean clone of 203ab61 with an empty
 build folder and an empty HOME, most of it in synthesis and the mutants. Other targets: `make model` (Murphi models, outside CI),
 `make synth`, `make floorplan`, `make place`, `make route`, `make final`,
 `make picture`, `make unit-picture`, `make route-picture`, `make handoff`,
