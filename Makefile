@@ -33,7 +33,7 @@ LEGALIZED   ?= 0
 .PHONY: model-test model cases bench mutants lanes5 xcheck xcheck-fails early \
         floorplan-check floorplan-check-fails floorplan-check-chains floorplan-check-chains-fails coverage synth floorplan place route \
         final ci signoff signoff-run floorplan-check-final scan-shift scan-shift-fails slvt slvt-fails slices slices-fails picture unit-picture route-picture \
-        handoff handoff-fails handoff-compare
+        handoff handoff-fails handoff-compare handoff-compare-fails
 
 # =============================================================================
 # Model
@@ -183,13 +183,14 @@ ci:
 # final database), scan chains on the stitched and the final database, the
 # LANES=5 bench, the four-state reset check, the scan shift simulation on the
 # final netlist, the slice-placement measure and the SLVT share after routing,
-# and last the hand-off views with the LEF check's bad input. The latency and
+# and last the hand-off views with the LEF check's bad input and the model
+# comparison's bad input (one clock-to-output arc moved by 10 ps). The latency and
 # throughput figures come from the bench within signoff-run. Hours on ten
 # threads.
 SIGNOFF_STEPS = flow-all signoff-run floorplan-check floorplan-check-fails floorplan-check-final \
                 floorplan-check-chains floorplan-check-chains-fails lanes5 xcheck xcheck-fails \
                 scan-shift scan-shift-fails slices slices-fails slvt slvt-fails \
-                handoff handoff-fails
+                handoff handoff-fails handoff-compare-fails
 
 signoff:
 	rm -rf $(FLOW_WORK)

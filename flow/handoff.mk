@@ -106,20 +106,69 @@ handoff-fails:
 # Models against the database
 # =============================================================================
 
+# The database that the models are compared with, by default the flow's own
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+
+# $(1) corner pairs, $(2) folder for the figures
+define handoff-database
+	for pair in $(1); do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_compare.tcl \
+	    RUN_LOG_NAME_STEM=handoff_compare_$${pair%%:*} HANDOFF_CORNER=$${pair#*:} \
+	    HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_RESULTS=$(HANDOFF_RESULTS) \
+	    HANDOFF_FIGURES=$(2)/database_$${pair%%:*}.txt || exit 1; \
+	done
+endef
+
 handoff-compare:
 	@for view in $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/maracayo_ckc_ss.lib $(HANDOFF_DIR)/maracayo_ckc_ff.lib; do \
 	  test -s $$view || { echo "handoff-compare: $$view is missing, run make handoff"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_COMPARE)
 	mkdir -p $(HANDOFF_COMPARE)
-	for pair in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_compare.tcl \
-	    RUN_LOG_NAME_STEM=handoff_compare_$${pair%%:*} HANDOFF_CORNER=$${pair#*:} \
-	    HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) \
-	    HANDOFF_FIGURES=$(HANDOFF_COMPARE)/database_$${pair%%:*}.txt || exit 1; \
-	done
+	$(call handoff-database,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE))
 	$(PYTHON) flow/scripts/handoff_compare.py --sdc $(HANDOFF_MODEL_SDC) \
 	  --corner ss $(HANDOFF_DIR)/maracayo_ckc_ss.lib $(HANDOFF_COMPARE)/database_ss.txt \
 	  --corner ff $(HANDOFF_DIR)/maracayo_ckc_ff.lib $(HANDOFF_COMPARE)/database_ff.txt \
 	  > $(HANDOFF_COMPARE)/compare.txt 2>&1; \
 	  status=$$?; cat $(HANDOFF_COMPARE)/compare.txt; test $$status -eq 0
+
+# The comparison must fail on a copy of the SS model with one clock-to-output
+# arc 10 ps later, and for that arc. The arc is taken at the worst pin of the
+# first output group that passes at SS with the model as written; where no
+# output group passes, a moved arc can't be told from the others and the
+# target fails.
+HANDOFF_PLANTED := $(HANDOFF_WORK)/planted
+
+handoff-compare-fails:
+	@for view in $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/maracayo_ckc_ss.lib; do \
+	  test -s $$view || { echo "handoff-compare-fails: $$view is missing, run make handoff"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_PLANTED)
+	mkdir -p $(HANDOFF_PLANTED)
+	$(call handoff-database,ss:slow,$(HANDOFF_PLANTED))
+	-$(PYTHON) flow/scripts/handoff_compare.py --sdc $(HANDOFF_MODEL_SDC) \
+	  --corner ss $(HANDOFF_DIR)/maracayo_ckc_ss.lib $(HANDOFF_PLANTED)/database_ss.txt \
+	  > $(HANDOFF_PLANTED)/as_written.txt 2>&1
+	@grep -q "^handoff compare: " $(HANDOFF_PLANTED)/as_written.txt || \
+	  { cat $(HANDOFF_PLANTED)/as_written.txt; echo "handoff-compare-fails: the comparison of the model as written did not finish"; exit 1; }
+	@awk '$$1 == "ss" && $$2 == "output" && ($$8 < 0 ? -$$8 : $$8) <= $$9 { print $$3, $$10; exit }' \
+	  $(HANDOFF_PLANTED)/as_written.txt > $(HANDOFF_PLANTED)/arc.txt
+	@test -s $(HANDOFF_PLANTED)/arc.txt || \
+	  { grep "^FAIL" $(HANDOFF_PLANTED)/as_written.txt; echo "handoff-compare-fails: no output group passes at SS with the model as written"; exit 1; }
+	read group pin < $(HANDOFF_PLANTED)/arc.txt && \
+	  $(PYTHON) flow/scripts/handoff_shift_arc.py --pin "$$pin" --ps 10 \
+	    $(HANDOFF_DIR)/maracayo_ckc_ss.lib $(HANDOFF_PLANTED)/maracayo_ckc_ss.lib
+	@if $(PYTHON) flow/scripts/handoff_compare.py --sdc $(HANDOFF_MODEL_SDC) \
+	    --corner ss $(HANDOFF_PLANTED)/maracayo_ckc_ss.lib $(HANDOFF_PLANTED)/database_ss.txt \
+	    > $(HANDOFF_PLANTED)/planted.txt 2>&1; then \
+	  cat $(HANDOFF_PLANTED)/planted.txt; \
+	  echo "handoff-compare-fails: the comparison passed a model with an arc moved by 10 ps"; exit 1; \
+	fi
+	@grep "^FAIL\|^handoff compare:" $(HANDOFF_PLANTED)/planted.txt
+	@read group pin < $(HANDOFF_PLANTED)/arc.txt && \
+	  grep "^FAIL" $(HANDOFF_PLANTED)/planted.txt | grep -v -x -F -f $(HANDOFF_PLANTED)/as_written.txt \
+	    > $(HANDOFF_PLANTED)/new_failures.txt; \
+	  test "$$(wc -l < $(HANDOFF_PLANTED)/new_failures.txt)" -eq 1 && \
+	  grep -q -F "FAIL ss: output $$group differs by +" $(HANDOFF_PLANTED)/new_failures.txt && \
+	  grep -q -F " ps at $$pin (" $(HANDOFF_PLANTED)/new_failures.txt || \
+	  { echo "handoff-compare-fails: the comparison failed for another reason"; exit 1; }

@@ -15,15 +15,33 @@ GROUPS = [
     ("rd_data", r"rd_data\[\d+\]", "hold"),
     ("rd_valid", r"rd_valid", "setup"),
     ("rd_valid", r"rd_valid", "hold"),
+    ("rd_tag", r"rd_tag\[\d+\]", "setup"),
+    ("rd_tag", r"rd_tag\[\d+\]", "hold"),
+    ("rd_addr", r"rd_addr\[\d+\]", "setup"),
+    ("rd_addr", r"rd_addr\[\d+\]", "hold"),
+    ("rd_rank", r"rd_rank\[\d+\]", "setup"),
+    ("rd_rank", r"rd_rank\[\d+\]", "hold"),
     ("cr_ready", r"cr_ready", "setup"),
     ("cr_ready", r"cr_ready", "hold"),
     ("ring_in_*", r"ring_in_(valid|data\[\d+\])", "setup"),
     ("ring_in_*", r"ring_in_(valid|data\[\d+\])", "hold"),
+    ("scan_in", r"scan_in\[\d+\]", "setup"),
+    ("scan_in", r"scan_in\[\d+\]", "hold"),
     ("cr_data", r"cr_data\[\d+\]", "output"),
     ("cr_valid", r"cr_valid", "output"),
+    ("cr_tag", r"cr_tag\[\d+\]", "output"),
+    ("cr_status", r"cr_status\[\d+\]", "output"),
+    ("cr_device", r"cr_device\[\d+\]", "output"),
     ("queue_almost_full", r"queue_almost_full", "output"),
     ("ring_out_*", r"ring_out_(valid|data\[\d+\])", "output"),
+    ("scan_out", r"scan_out\[\d+\]", "output"),
 ]
+
+# Largest difference allowed between a model arc and the database, in ps, on
+# any pin and edge of a group, with the database timed at derates of 1 and
+# without its clock uncertainty. The input checks and the insertion agreed
+# to 0.05 ps on r16, so they are held to 1 ps.
+BOUNDS = {"setup": 1.0, "hold": 1.0, "output": 5.0, "insertion": 1.0}
 ARC_TYPES = {"setup": "setup_rising", "hold": "hold_rising", "output": "rising_edge"}
 
 
@@ -132,7 +150,7 @@ def compare(corner, model, ports, insertion, means):
             problems.append(f"{corner}: no {ARC_TYPES[kind]} arc at {label}")
             continue
         model_worst = database_worst = None
-        largest = 0.0
+        largest = (0.0, None, None)
         early = None
         uncertainties = set()
         for pin in pins:
@@ -141,13 +159,15 @@ def compare(corner, model, ports, insertion, means):
                 if figure is None:
                     problems.append(f"{corner}: the database has no {kind} path at {pin} ({rf})")
                     continue
-                database = figure[0]
+                # The models carry no clock uncertainty, which widens the
+                # database's setup and hold figures alike.
+                database = figure[0] - figure[1]
                 if kind != "output":
                     uncertainties.add(figure[1])
                 model_worst = value if model_worst is None else max(model_worst, value)
                 database_worst = database if database_worst is None else max(database_worst, database)
-                if abs(value - database) > abs(largest):
-                    largest = value - database
+                if abs(value - database) > abs(largest[0]):
+                    largest = (value - database, pin, rf)
                 if kind == "output":
                     low = ports.get(("output_early", pin, rf))
                     if low is not None:
@@ -157,9 +177,13 @@ def compare(corner, model, ports, insertion, means):
         if kind == "output":
             note = f"database early {early:.1f}" if early is not None else ""
         else:
-            note = "database with " + "/".join(f"{value:g}" for value in sorted(uncertainties)) + " ps uncertainty"
+            note = "database less " + "/".join(f"{value:g}" for value in sorted(uncertainties)) + " ps uncertainty"
+        bound = BOUNDS[kind]
         rows.append((corner, f"{kind} {label}", len(pins), model_worst, database_worst,
-                     model_worst - database_worst, largest, note))
+                     model_worst - database_worst, largest[0], f"{bound:g}", largest[1] or "-", note))
+        if abs(largest[0]) > bound:
+            problems.append(f"{corner}: {kind} {label} differs by {largest[0]:+.1f} ps at "
+                            f"{largest[1]} ({largest[2]}), bound {bound:g} ps")
 
     for clock in ("clk", "ring_clk"):
         for side, arc in (("early", "min_clock_tree_path"), ("late", "max_clock_tree_path")):
@@ -170,8 +194,13 @@ def compare(corner, model, ports, insertion, means):
                     continue
                 database = insertion[(clock, rf)][0 if side == "early" else 1]
                 note = f"database mean {means[clock]:.1f}" if rf == "rise" and clock in means else ""
+                difference = values[rf] - database
+                bound = BOUNDS["insertion"]
                 rows.append((corner, f"insertion {clock} {side} {rf}", 1, values[rf], database,
-                             values[rf] - database, values[rf] - database, note))
+                             difference, difference, f"{bound:g}", clock, note))
+                if abs(difference) > bound:
+                    problems.append(f"{corner}: {side} {rf} insertion at {clock} differs by "
+                                    f"{difference:+.1f} ps, bound {bound:g} ps")
     return rows, problems
 
 
@@ -201,13 +230,14 @@ def main():
         rows += corner_rows
         problems += corner_problems
 
-    header = ("Corner", "Figure", "Pins", "Model", "Database", "Difference", "Largest bit", "Note")
-    print(f"Worst over the pins and both edges, in ps; clock to output at {load:g} fF.")
+    header = ("Corner", "Figure", "Pins", "Model", "Database", "Difference", "Largest bit", "Bound", "At",
+              "Note")
+    print(f"Worst over the pins and both edges, in ps, derates at 1; clock to output at {load:g} fF.")
     print(f"{header[0]:<7} {header[1]:<34} {header[2]:>5} {header[3]:>9} {header[4]:>9} "
-          f"{header[5]:>11} {header[6]:>12}  {header[7]}")
-    for corner, figure, pins, model_value, database, difference, largest, note in rows:
+          f"{header[5]:>11} {header[6]:>12} {header[7]:>6}  {header[8]:<20} {header[9]}")
+    for corner, figure, pins, model_value, database, difference, largest, bound, at, note in rows:
         print(f"{corner:<7} {figure:<34} {pins:>5} {model_value:>9.1f} {database:>9.1f} "
-              f"{difference:>11.1f} {largest:>12.1f}  {note}")
+              f"{difference:>11.1f} {largest:>12.1f} {bound:>6}  {at:<20} {note}")
     for problem in problems:
         print(f"FAIL {problem}")
     print(f"handoff compare: {len(rows)} figures, {len(problems)} failed")

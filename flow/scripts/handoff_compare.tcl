@@ -10,10 +10,14 @@ set scene $::env(HANDOFF_CORNER)
 set ::env(CORNERS) $scene
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $::env(HANDOFF_RESULTS)/6_final.odb
+read_spef $::env(HANDOFF_RESULTS)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODEL_SDC)
+
+# The models are written without the SDC's derates, so the database is timed
+# with every derate at 1, the SRAMs' included.
+unset_timing_derate
 
 # Reports go through the logger, which sta::with_output_to_variable misses.
 proc report_text { command } {
@@ -54,7 +58,8 @@ set out [open $::env(HANDOFF_FIGURES).tmp w]
 # it holds the port driver's delay as the model's does. The input delays
 # refer to a register's clock pin, which gives these paths a reconvergence
 # credit that an input timed from the clock port lacks, so it is taken out.
-set inputs [get_ports {rd_data[*] rd_valid cr_ready ring_in_valid ring_in_data[*]}]
+set inputs [get_ports {rd_data[*] rd_valid rd_tag[*] rd_addr[*] rd_rank[*] cr_ready
+                       ring_in_valid ring_in_data[*] scan_in[*]}]
 foreach port $inputs {
   set name [get_full_name $port]
   foreach rf {rise fall} {
@@ -88,7 +93,8 @@ foreach port $inputs {
 }
 
 # Clock to output, late and early
-set outputs [get_ports {cr_data[*] cr_valid queue_almost_full ring_out_valid ring_out_data[*]}]
+set outputs [get_ports {cr_data[*] cr_valid cr_tag[*] cr_status[*] cr_device[*] queue_almost_full
+                        ring_out_valid ring_out_data[*] scan_out[*]}]
 foreach port $outputs {
   set name [get_full_name $port]
   foreach rf {rise fall} {
