@@ -12,6 +12,28 @@
 # groups that the mode holds constant; any other group without a path in
 # both checks is listed and stops the script.
 
+# Under scripts/analysis/run_orfs.sh, PORT_SLACK_DB and PORT_SLACK_SDC name a
+# stage database and its SDC instead (5_1_grt.odb), which is timed at
+# PORT_SLACK_CORNER (slow or fast) with the global router's parasitics and
+# the SDC's derates.
+
+if { [info exists ::env(PORT_SLACK_DB)] } {
+
+# =============================================================================
+# Load a stage database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::env(CORNERS) $::env(PORT_SLACK_CORNER)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PORT_SLACK_DB)
+read_sdc $::env(PORT_SLACK_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+} else {
+
 set run $::env(PORT_SLACK_RUN)
 
 # Sign-off settings, read from its own script
@@ -61,6 +83,8 @@ foreach clock [all_clocks] {
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+
+}
 
 # =============================================================================
 # Worst slack per port group
@@ -120,6 +144,7 @@ foreach key [lsort [dict keys $groups]] {
   puts $out [format "%-22s %-6s %5d %12.1f %12.1f" $group $direction [llength $ports] \
     $setup $hold]
 }
+puts $out [format "worst setup %.1f, worst hold %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $out
 if { [llength $unconstrained] > 0 } {
   error "port_slack: no timed path for [join $unconstrained {, }]"

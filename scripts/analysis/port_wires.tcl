@@ -12,9 +12,32 @@
 # from write_timing_model carries that wire only as the pin's capacitance,
 # not in its clock-to-output arcs. An output without a driver or without an
 # arrival stops the script.
+#
+# Under scripts/analysis/run_orfs.sh, PORT_WIRES_DB and PORT_WIRES_SDC name a
+# stage database and its SDC instead (5_1_grt.odb), which is timed at SS
+# with the global router's parasitics, so that a global-route stage can be
+# compared before detailed routing.
+
+set out $::env(PORT_WIRES_OUT)
+
+if { [info exists ::env(PORT_WIRES_DB)] } {
+
+# =============================================================================
+# Load a stage database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::env(CORNERS) slow
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PORT_WIRES_DB)
+read_sdc $::env(PORT_WIRES_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+} else {
 
 set run $::env(PORT_WIRES_RUN)
-set out $::env(PORT_WIRES_OUT)
 
 # Sign-off settings, read from its own script
 namespace eval ::so {}
@@ -65,6 +88,7 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_extraction $::so::spef
 
+}
 
 # =============================================================================
 # Output nets
@@ -74,6 +98,10 @@ foreach kind {early late} {
   set_timing_derate -$kind -cell_delay 1.0
   set_timing_derate -$kind -net_delay 1.0
 }
+
+# A first property query on a graph not yet timed crashed (signal 11) on a
+# stage database, so the timing is updated first.
+sta::worst_slack -max
 set block [ord::get_db_block]
 set rows {}
 foreach port [all_outputs] {
@@ -101,28 +129,60 @@ foreach port [all_outputs] {
   lassign [$driver getAvgXY] found x y
   set box [$bterm getBBox]
   set distance [expr { (abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / 1000.0 }]
-  lappend rows [list $name [expr { $at_port - $at_driver }] $distance [[[$driver getInst] getMaster] getName]]
+  set inst [$driver getInst]
+  lappend rows [list $name [expr { $at_port - $at_driver }] $distance [[$inst getMaster] getName] \
+    [$inst getName] [$inst getPlacementStatus]]
 }
 set rows [lsort -real -decreasing -index 1 $rows]
 set channel [open $out w]
-puts $channel "port\twire_ps\tdistance_um\tdriver"
+puts $channel "port\twire_ps\tdistance_um\tdriver\tinstance\tstatus"
 foreach row $rows {
-  lassign $row name wire distance master
-  puts $channel [format "%s\t%.1f\t%.1f\t%s" $name $wire $distance $master]
+  lassign $row name wire distance master inst status
+  puts $channel [format "%s\t%.1f\t%.1f\t%s\t%s\t%s" $name $wire $distance $master $inst $status]
 }
 close $channel
+set over5 0
 set over10 0
 set over20 0
+set fixed 0
 foreach row $rows {
+  if { [lindex $row 1] > 5 } {
+    incr over5
+  }
   if { [lindex $row 1] > 10 } {
     incr over10
   }
   if { [lindex $row 1] > 20 } {
     incr over20
   }
+  if { [lindex $row 5] in {FIRM LOCKED FIXED} } {
+    incr fixed
+  }
 }
-puts [format "PORTWIRES %d outputs, over 10 ps: %d, over 20 ps: %d" [llength $rows] $over10 $over20]
+puts [format "PORTWIRES %d outputs, over 5 ps: %d, over 10 ps: %d, over 20 ps: %d, driven by a fixed cell: %d" \
+  [llength $rows] $over5 $over10 $over20 $fixed]
+
+# Inputs whose port net reaches one fixed cell, and that cell's distance
+set inputs 0
+set alone 0
+set farthest 0.0
+foreach port [all_inputs] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if { [[$bterm getNet] getSigType] ne "SIGNAL" || [get_full_name $port] in {clk ring_clk} } {
+    continue
+  }
+  incr inputs
+  set iterms [[$bterm getNet] getITerms]
+  if { [llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getPlacementStatus] in {FIRM LOCKED FIXED} } {
+    incr alone
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set box [$bterm getBBox]
+    set farthest [expr { max($farthest, (abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / 1000.0) }]
+  }
+}
+puts [format "PORTWIRES %d inputs, %d with one fixed cell on the port net, at most %.1f um from the pin" \
+  $inputs $alone $farthest]
 foreach row [lrange $rows 0 9] {
-  lassign $row name wire distance master
+  lassign $row name wire distance master inst status
   puts [format "PORTWIRES %-20s wire %5.1f ps, driver %s %.1f um from the pin" $name $wire $master $distance]
 }
