@@ -110,6 +110,12 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/release_blockages.tcl
 
+# The port buffers are inserted by the hook and fixed on the sites next to
+# their pins, since the global placer left some of ORFS's own 128 um away
+# (runs/r16_make_signoff, section 11).
+export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scripts/port_buffers.tcl
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

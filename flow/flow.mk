@@ -52,9 +52,11 @@ FLOW_FLOOR_INPUTS   = $(FLOW_STAMPS)/synth flow/pin_order.txt \
                       flow/scripts/place_macros.tcl flow/scripts/pdn.tcl \
                       flow/scripts/place_slices.tcl
 
-FLOW_GP_INPUTS      = $(FLOW_STAMPS)/floorplan
+FLOW_GP_INPUTS      = $(FLOW_STAMPS)/floorplan flow/scripts/port_buffers.tcl \
+                      flow/scripts/port_sites.tcl
 FLOW_PLACE_INPUTS   = $(FLOW_STAMPS)/place-gp flow/scripts/release_blockages.tcl
-FLOW_SCAN_INPUTS    = $(FLOW_STAMPS)/place flow/scripts/scan_stitch.tcl
+FLOW_SCAN_INPUTS    = $(FLOW_STAMPS)/place flow/scripts/scan_stitch.tcl \
+                      flow/scripts/port_sites.tcl
 FLOW_CTS_INPUTS     = $(FLOW_STAMPS)/scan flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 FLOW_GRT_INPUTS     = $(FLOW_STAMPS)/cts flow/scripts/pre_grt.tcl
 FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/grt flow/scripts/route_chunk.tcl flow/scripts/route_chunks.sh

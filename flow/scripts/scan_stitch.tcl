@@ -183,14 +183,16 @@ dict for {chain order} $chains {
 # Stitching
 # =============================================================================
 
+# Scan port buffers are fixed at their pins as port_buffers.tcl fixes the
+# functional ones, and the placed cells there are legalized around them.
+source $::env(FLOW_DIR)/scripts/port_sites.tcl
+port_sites::start
 set buffer_master [$db findMaster $port_buffer]
-set core [$block getCoreArea]
 
-proc place_near_port { inst block name core } {
-  set box [[$block findBTerm $name] getBBox]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  $inst setLocation [expr { [$core xMin] + [$block getDbUnitsPerMicron] }] $y
-  $inst setPlacementStatus PLACED
+proc place_at_port { inst block name } {
+  set bterm [$block findBTerm $name]
+  port_sites::place $inst $bterm
+  port_sites::guard $bterm
 }
 
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -209,10 +211,10 @@ dict for {chain order} $chains {
   # Input port buffer
   set in_net [[$block findBTerm $in_port] getNet]
   set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
-  place_near_port $buffer $block $in_port $core
   [$buffer findITerm A] connect $in_net
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$buffer findITerm Y] connect $previous
+  place_at_port $buffer $block $in_port
 
   set position 0
   foreach entry $order {
@@ -257,11 +259,25 @@ dict for {chain order} $chains {
 
   # Output port buffer
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  place_near_port $buffer $block $out_port $core
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
+  place_at_port $buffer $block $out_port
 }
 close $record
+
+# Scan enable and test mode buffers, ahead of the trees that repair builds
+foreach port {scan_en test_mode} {
+  set port_net [[$block findBTerm $port] getNet]
+  set buffered [odb::dbNet_create $block "${port}_buffered"]
+  foreach term [$port_net getITerms] {
+    $term disconnect
+    $term connect $buffered
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "${port}_buffer"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  place_at_port $buffer $block $port
+}
 utl::info FLW 968 [format "Chains stitched: %d, %.0f um of flop-to-flop distance" \
   [dict size $chains] [expr { double($wire_length) / $dbu }]]
 
