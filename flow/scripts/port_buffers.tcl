@@ -58,7 +58,7 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ports]] {
   }
   set inst [port_sites::port_buffer $bterm]
   if { $inst eq {} } {
-    utl::error FLW 982 "$name has no port buffer"
+    utl::error FLW 917 "$name has no port buffer"
   }
   set distance [port_sites::place $inst $bterm]
   port_sites::guard $bterm
@@ -68,7 +68,7 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ports]] {
     set farthest [list $distance $name]
   }
 }
-utl::info FLW 983 [format "Port buffers fixed at their pins: %d, %.2f um from the pin on average, at most %.2f um (%s)" \
+utl::info FLW 918 [format "Port buffers fixed at their pins: %d, %.2f um from the pin on average, at most %.2f um (%s)" \
   $count [expr { $total / double(max($count, 1)) / $dbu }] [expr { [lindex $farthest 0] / double($dbu) }] [lindex $farthest 1]]
 
 }

@@ -146,7 +146,7 @@ proc place { inst bterm } {
     }
   }
   if { $best eq {} } {
-    utl::error FLW 981 "No free site for [$inst getName] near [$bterm getName]"
+    utl::error FLW 916 "No free site for [$inst getName] near [$bterm getName]"
   }
 
   lassign $best distance x y
