@@ -214,9 +214,9 @@ one new failure,
   repairs keep off the untouchable port nets, and its SLVT swaps keep each
   cell's width.
 * The router's antenna repair was not run with untouchable port nets. odb
-  refuses to connect a diode to such a net, so an antenna violation on a
-  port net would stop it. The port nets are at most 7.8 um long, and none
-  is expected.
+  refuses to connect a cell to such a net, so a diode for an antenna
+  violation on a port net would be refused, with an effect not seen. The
+  port nets are at most 7.8 um long, and no such violation is expected.
 * Setup at placement fell from -32.7 to -99.5 ps at
   ``u_return_buffer.gen_stage_slice[3].head[14]``. The repairs of the tree
   and of global route recovered it, but the routed figure is unknown.
