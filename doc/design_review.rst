@@ -18,7 +18,9 @@ severity, the fix made to the design and the testbench run (``+test=`` of
 from the first review and 12 to 16 from the second. Findings 17 and 18 are
 counterexamples of the Murphi models of the trial and return rules, which
 changed the design in the same way (Maracayo-CKC Specification, section
-17.3). Section numbers refer to Maracayo-CKC Specification unless another
+17.3). Findings 19 to 24 come from the review of the scripted clock tree of
+section 13.6, given the specification and the change, before its first
+run. Section numbers refer to Maracayo-CKC Specification unless another
 document is named.
 
 .. list-table::
@@ -222,6 +224,67 @@ document is named.
      - medium
      - A queue read in flight counts as pending trial work (section 9).
      - Model run ``messages_starvation``. ``test=starvation``.
+
+   * - 19
+     - Clock tree change, gate clones and leaves split by flop count alone.
+       Entry 4's context flops span x 81 to 241 um; the original gate kept 62
+       of them, and one leaf buffer drove 31 flops over 158 um of half
+       perimeter, with 189 ps of clock slew at TT and 42 to 47 ps of arrival
+       spread inside the leaf, so that the balanced spread was 50.7 ps at SS.
+     - high
+     - Shares and leaves are bounded by extent as well as count: a gate's
+       share holds at most 64 flops within 45 um, a leaf at most 32 (gated)
+       or 24 (free) flops within 20 um (section 13.6).
+     - r17 tree and global-route probes (runs/r17_clock_tree.rst):
+       clock slew and spread at the tree stage. Sign-off clock slew and
+       spread are not yet run.
+   * - 20
+     - Clock tree change. A gate that the balancing splits into leaves keeps
+       an unpadded clock pin, so in the output stage the gate's clock led its
+       flops by 148 to 174 ps instead of the 55 ps of section 15.1, and
+       ``cr_ready`` to the worst output-stage enable lost 51.6 ps. Cloning
+       those gates loads the enable logic of ``cr_ready`` further (+63 ps
+       at the latest enable, ideal clocks).
+     - high
+     - A gate whose enable has less than 200 ps of setup slack before the
+       tree stays whole (the output stage's gates). Balancing a split gate
+       at its clock pin is not done.
+     - r17 global-route probe: setup at the output-stage enables after the
+       global-route repair. The ``cr_ready`` budget at sign-off is not yet
+       run.
+   * - 21
+     - Clock tree change. Clones join enable nets that placement buffered
+       for one gate, and nothing buffers them again before global route:
+       entry 3's ``write`` net reached 451 ps of slew at a clone's enable,
+       and the erasure gate's enable (section 6) arrived 149 ps later at SS.
+     - medium
+     - ``repair_design`` runs on the built tree before its setup and hold
+       repair (post_cts.tcl).
+     - r17 tree probe: enable slew and setup after the tree's repair.
+   * - 22
+     - Clock tree change. Scan hops between two shares of one gate lose the
+       common clock path below the gate: 41 such hops, 39 under the 10 ps
+       hold margin at FF before repair.
+     - low
+     - None. Hold repair covers them.
+     - r17 tree probe: hold cells after the tree's repair.
+   * - 23
+     - Clock tree change. With count-only splits the insertion was not
+       lowered (gated 462.7 ps and free 464.2 ps mean at SS), and the
+       padding moved from the tree builder's delay buffers to the flow's.
+     - low
+     - Follows from finding 19.
+     - r17 tree probes: insertion by part at the tree stage.
+   * - 24
+     - Clock tree change. The tree builder's delay buffers were removed by
+       instance name, a query that would also match a ``ring_clk`` delay
+       buffer, and the change's description, comments and section 13.6 no
+       longer matched the scripts.
+     - low
+     - The removal step is gone, since the tree builder now builds only
+       ``ring_clk``'s tree. Section 13.6 and the scripts' comments describe
+       the tree as built.
+     - Reading of pre_cts.tcl, post_cts.tcl and section 13.6.
 
 
 2 Checked and found to close

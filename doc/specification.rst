@@ -842,33 +842,61 @@ centre. After routing, at least 95% of the scripted registers must lie within
 13.6 Clocking
 -------------
 
-``clk`` and ``ring_clk`` enter on the west edge. ``clk`` is distributed by a
-tree of BUFx12, BUFx8 and BUFx4 cells, with a skew target of 30 ps at SS over
-its flops, and ``ring_clk`` by a small tree of its own. The clock gates
-(``ICGx1_ASAP7_75t_L`` behind ``ckc_clock_gate``) are placed near the flops
-they feed. They include the ten slice gates of the trial register and the
-slice gates of the output stage. Port budgets count from the mean clock
-arrival at the port registers, which lie within the skew target like all
-other registers.
+``clk`` and ``ring_clk`` enter on the west edge, ``clk`` at the south-west
+corner of the die. ``clk`` is distributed by a tree that the flow builds by
+script before the tree builder runs, with a skew target of 30 ps at SS over
+its flops. ``ring_clk`` gets a small tree of its own from the tree builder.
+The clock gates (``ICGx1_ASAP7_75t_L`` behind ``ckc_clock_gate``) include the
+ten slice gates of the trial register and the slice gates of the output
+stage. Port budgets count from the mean clock arrival at the port
+registers, which lie within the skew target like all other registers.
 
-The tree builder balances the gates' subtrees only as a whole, so after it
-the gated groups arrive up to 90 ps apart at SS while each group agrees within
-a few ps. Each gate's subtree, and each free leaf, is therefore lifted by
-delay buffers (about 25 ps each at SS) in front of its gate or leaf buffer
-toward the latest group. A gate whose subtree spreads by more than 10 ps is
-lifted leaf by leaf. Whole buffers leave groups up to half a buffer apart,
-so every group is then brought into a window 22 ps deep below the latest
-one by finer steps: a delay buffer swapped to BUFx4 or BUFx2 in SLVT (about
-5.5 and 12.4 ps faster at SS), or one buffer more or less.
+A gate whose flops number more than 64, or lie more than 45 um apart, is
+cloned before the tree is built. Its flops are halved along the longer side
+of their region until each share holds at most 64 flops within 45 um (or
+eight flops), and each share gets a gate of its own, placed at the centre
+of its flops, with the original's clock, enable and test inputs. The
+function of every flop's clock is unchanged. A gate whose enable has less
+than 200 ps of setup slack before the tree stays whole, because clones load
+its enable net (the output stage's gates, whose enables come from
+``cr_ready``). The enable nets are buffered again once the tree is built.
 
-The SRAM clock pins are kept off the tree while it is built, since the tree
-builder gives macros a separate tree that clocked them well ahead of their
-flops. Each SRAM then gets a buffer beside its clock pin, fed by a tap buffer
-on a trunk net of ``clk``, which drives no flop and has no clock gate between
-it and the port. The tap keeps the wire to the macro off the trunk, so that no
-flop group is slowed by it. The trunk net is chosen, within 30 um of the
-nearest, so that the macro's input setup and hold slacks (the inputs need
-50 ps of hold) are split evenly, as far as its output paths allow.
+The tree of ``clk`` has the following levels.
+
+=====================  ===========  ===================================================
+Level                  Cell         Loads
+=====================  ===========  ===================================================
+Root                   BUFx16f      Repeaters about 100 um apart, at the pin
+Centre                 BUFx16f      Four quadrant buffers
+Quadrant               BUFx16f      Four region buffers
+Region                 BUFx16f      The region's gate and flop drivers
+Gate driver            BUFx12       Up to three nearby clock gates
+Flop driver            BUFx12       Leaf buffers of up to 24 free flops within 20 um
+Gate                   ICGx1        One buffer beside the gate
+Gate buffer            BUFx12       Its flops (a BUFx16f for more than 32), or leaf
+                                    buffers of up to 32 flops within 20 um where
+                                    the flops spread further
+=====================  ===========  ===================================================
+
+The 16 regions hold equal shares of the flops, a gate counting for its
+flops. Each buffer starts on the flop nearest the centre of its loads, so
+that it lies in the rows, and is legalized with the other cells. Free flops
+arrive earlier than gated ones, since their path has no gate. Each gate's
+subtree, and each free leaf, is therefore lifted by delay buffers (about
+25 ps each at SS) in front of its gate or leaf buffer toward the latest
+group. A gate whose subtree spreads by more than 10 ps is lifted leaf by
+leaf. Whole buffers leave groups up to half a buffer apart, so every group
+is then brought into a window 22 ps deep below the latest one by finer
+steps: a delay buffer swapped to BUFx4 or BUFx2 in SLVT (about 5.5 and
+12.4 ps faster at SS), or one buffer more or less.
+
+The SRAM clock pins are kept off the tree while it is built. Each SRAM then
+gets a buffer beside its clock pin, fed by a tap buffer on a trunk net of
+``clk``, which drives no flop and has no clock gate between it and the port.
+The tap keeps the wire to the macro off the trunk, so that no flop group is
+slowed by it. The trunk net is chosen, within 30 um of the nearest, so that
+the macro's input setup and hold slacks (the inputs need 50 ps of hold) are
+split evenly, as far as its output paths allow.
 
 
 14 Power grid

@@ -272,7 +272,7 @@ foreach inst [$block getInsts] {
   set index [dict size $srams]
 
   set tap [odb::dbInst_create $block $delay_master "sram_clock_tap_$index"]
-  set tap_net [odb::dbNet_create $block "sram_clock_tap_$index"]
+  set tap_net [odb::dbNet_create $block "sram_clock_tap_net_$index"]
   $tap_net setSigType CLOCK
   $tap setLocation $x $y
   $tap setPlacementStatus PLACED
@@ -695,6 +695,10 @@ estimate_parasitics -placement
 # =============================================================================
 # Repair
 # =============================================================================
+
+# The gate clones load their enable nets, which placement buffered for one
+# gate each.
+repair_design
 
 # Setup first, with the flow's cells. Hold then may also use the kit's HB
 # delay cells, which the platform's don't-use list bars with every other

@@ -5,19 +5,45 @@
 
 # openroad -exit clock_insertion.tcl with CLOCK_VIEW_RUN naming a sign-off run's
 # timing folder (timing/func/SS), whose sta.tcl gives the libraries, the
-# database, the SPEF and the SDC, and CLOCK_VIEW_OUT an output folder. Each
-# clk flop's clock path is walked back to the port; every stage's delay
-# (the late arrival at its output less that at the stage before, so wire and
-# cell together, with sign-off's derates) is put in a class: the tree's
-# buffers before any clock gate (trunk; all of a free flop's tree buffers),
-# the tree builder's own delay buffers (delaybuf_*), the gate, the flow's
-# balancing delay buffers (clock_delay_*), and the tree's buffers below the
-# gate (branch). insertion.tsv has one row a
-# flop, and the CLOCKINS lines the mean of each class by flop kind.
+# database, the SPEF and the SDC, and CLOCK_VIEW_OUT an output folder. With
+# CLOCK_VIEW_DB naming a flow database instead, it is timed at SS as the tree
+# stage times it (the flow's SDC with scan_en and test_mode free, placement
+# parasitics). Each clk flop's clock path is walked back to the port; every
+# stage's delay (the late arrival at its output less that at the stage
+# before, so wire and cell together, with the derates of the SDC) is put in
+# a class: the tree's buffers before any clock gate (trunk; all of a free
+# flop's tree buffers), the tree builder's own delay buffers (delaybuf_*),
+# the gate, the flow's balancing delay buffers (clock_delay_*), and the
+# tree's buffers below the gate (branch). insertion.tsv has one row a flop,
+# and the CLOCKINS lines the mean of each class by flop kind.
 
-set run $::env(CLOCK_VIEW_RUN)
 set out $::env(CLOCK_VIEW_OUT)
 file mkdir $out
+
+if { [info exists ::env(CLOCK_VIEW_DB)] } {
+
+# =============================================================================
+# Load a flow stage's database as the tree stage times it
+# =============================================================================
+
+  suppress_message STA 1212
+  suppress_message STA 1140
+  set ::env(CORNERS) slow
+  source [file dirname [info script]]/load_corners.tcl
+  read_db $::env(CLOCK_VIEW_DB)
+  set project [file normalize [file dirname [info script]]/../..]
+  set ::clock_tree_built 1
+  set ::env(SCAN_FREE) 1
+  read_sdc $project/flow/constraints/maracayo_ckc_func.sdc
+  set_false_path -from [get_ports {scan_en test_mode}]
+  set ::env(PLATFORM_DIR) /opt/orfs/flow/platforms/asap7
+  source $project/flow/scripts/rc.tcl
+  estimate_parasitics -placement
+
+} else {
+
+set run $::env(CLOCK_VIEW_RUN)
+
 
 # Sign-off settings, read from its own script
 namespace eval ::so {}
@@ -67,6 +93,8 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_extraction $::so::spef
+
+}
 
 # =============================================================================
 # Walk each clock path back to the port
