@@ -209,7 +209,7 @@ namespace eval clock_tree {
     set ys [lmap sink $sinks { lindex $sink 2 }]
     set extent [expr { double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu }]
-    if { [llength $sinks] <= $size && ($extent <= $span || [llength $sinks] <= 4) } {
+    if { [llength $sinks] <= $size && ($extent <= $span || [llength $sinks] == 1) } {
       return [list $sinks]
     }
     set result {}
