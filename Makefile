@@ -183,14 +183,14 @@ ci:
 # final database), scan chains on the stitched and the final database, the
 # LANES=5 bench, the four-state reset check, the scan shift simulation on the
 # final netlist, the slice-placement measure and the SLVT share after routing,
-# and last the hand-off views with the LEF check's bad input and the model
-# comparison's bad input (one clock-to-output arc moved by 10 ps). The latency and
-# throughput figures come from the bench within signoff-run. Hours on ten
-# threads.
+# and last the hand-off views with the LEF check's bad input, and the models
+# against the database with the comparison's bad input (one clock-to-output
+# arc moved by 10 ps). The latency and throughput figures come from the bench
+# within signoff-run. Hours on ten threads.
 SIGNOFF_STEPS = flow-all signoff-run floorplan-check floorplan-check-fails floorplan-check-final \
                 floorplan-check-chains floorplan-check-chains-fails lanes5 xcheck xcheck-fails \
                 scan-shift scan-shift-fails slices slices-fails slvt slvt-fails \
-                handoff handoff-fails handoff-compare-fails
+                handoff handoff-fails handoff-compare handoff-compare-fails
 
 signoff:
 	rm -rf $(FLOW_WORK)
