@@ -38,6 +38,8 @@ r13    0bba88e    sign-off [15]_       +6.3      n/a       +2.3    0         0  
 r14    7466464    sign-off [16]_       +3.7      0.0       +2.1    0         0      80,208       12,365
 r15    aaec253    sign-off [17]_       +2.4      0.0       +2.6    0         0      80,208       12,365
 r16    f13d1f1    sign-off [18]_       +5.5      0.0       +2.6    0         0      80,208       12,365
+r17    848a0d7    global route [19]_   +1.4      0.0       +10.0   0         n/a    79,892 [20]_ n/a
+r18    5b2ac0d    global route [21]_   +0.2      0.0       +10.0   0         n/a    78,479 [20]_ 12,206
 =====  =========  ===================  ========  ========  ======  ========  =====  ===========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -109,6 +111,14 @@ r16    f13d1f1    sign-off [18]_       +5.5      0.0       +2.6    0         0  
 .. [18] ``make signoff`` from a clean clone of f13d1f1 (the trim of
    aaec253): SIGNOFF PASS with the lock compared, every check of the
    project's own passing, clock spread 27.8 ps at SS. Release 1.1.
+.. [19] Port buffers fixed at their pins, ``make flow-grt`` from an empty
+   build folder; figures after the global-route repair.
+.. [20] Standard cells at global route without taps, on r16's count of
+   79,903 at the same stage.
+.. [21] The scripted clock tree with gate clones and r17's port buffers,
+   ``make flow-grt`` from an empty build folder; figures after the
+   global-route repair. The probes of the tree on r16's placement are in
+   the record.
 
 2 Records
 =========
@@ -147,3 +157,8 @@ r16    f13d1f1    sign-off [18]_       +5.5      0.0       +2.6    0         0  
 * ``r16_make_signoff.rst``: ``make signoff`` from a clean checkout with the
   clock trim of aaec253, release 1.1; where the clock insertion goes, and
   the cause of the models' clock-to-output residue.
+* ``r17_port_buffers.rst``: port buffers fixed at their pins and the bounded
+  comparison of the hand-off models, judged at global route.
+* ``r18_clock_tree.rst``: release 1.1's baseline figures, the clock tree
+  built by script with gate clones, its probes at the tree stage and the
+  run of both changes to global route.

@@ -28,8 +28,17 @@ The release run of the sign-off command on that build,
 sign-off runs compare with. Release 1.1 (doc/release.rst) is that build; its views come
 from `make handoff`, and doc/integration.rst is written for it. Release 1.0
 was run r14, which missed the clock spread target (46.7 ps); r16 meets it
-(27.8 ps at SS). Commits after f13d1f1 add analysis scripts and records
-only; the flow, constraints and RTL are those that r16 built.
+(27.8 ps at SS).
+
+The flow on main has changed since f13d1f1 and is **not yet signed off**:
+the port buffers are fixed at their pins (r17), the clk tree is built by
+script with cloned clock gates (r18, Maracayo-CKC Specification, section
+13.6), and `make signoff` also compares the hand-off models with the
+database within a 5 ps bound. Both flow changes were judged at the tree and
+at global route only (runs/r17_port_buffers.rst, runs/r18_clock_tree.rst);
+no detailed route, ECO or sign-off run has been made with them. Release 1.1
+stays buildable from f13d1f1 and stays the release until a release 1.2 run
+passes.
 
 ## Targets and results
 
@@ -95,30 +104,39 @@ Open, each with its figure and cause:
   thread counts: r13 and r16 took one course (+6.3 ps of setup before the
   trim), r14 another (+3.7 ps), from the same inputs. Its cause was not
   found.
-- Clock insertion is about 433 ps at SS (mean at the port registers), half
-  the period; with the 5% derates the latest late and the earliest early
-  clk flop lie 87.3 ps apart at SS. It was not lowered. Its cause is traced
-  (scripts/analysis/clock_insertion.tcl on r15's database,
-  runs/r16_make_signoff.rst, section 9): the slowest unpadded clock paths
-  end at gated flops with three buffer levels below their gate (393.7 ps at
-  SS), every other path is padded up to them by the tree builder's delay
-  buffers and the flow's balancing (115 to 163 ps of the insertion), and the
-  trunk above the gates has six levels (245 ps).
-- Hold cells: 8,215 from the tree's repair, 179 from global route and 7
-  from the ECO, about a tenth of the cells, most on scan hops between clock
-  leaves (r12). The leaf scan order halved the tree's share but cost about
-  20 ps of setup at global route (r12c), so it is off (`SCAN_LEAF_ORDER = 0`);
-  the 10 ps hold margin of the repairs is not reduced.
-- The Liberty models' clock-to-output arcs read up to 30 ps below the
-  database at SS (`cr_valid`). Cause traced (runs/r16_make_signoff.rst,
-  section 11, on r15's database): the port buffer of `cr_valid` sits
-  128 um from its pin, and write_timing_model carries that wire (35.7 ps)
-  only as pin capacitance; 30 outputs have more than 10 ps of wire between
-  their driver and their pin (scripts/analysis/port_wires.tcl). The port
-  buffers were not moved to their pins. The models carry no derate and no
-  clock uncertainty. The SRAM views are typical only, so paths through the
-  SRAMs, the SRAM power and the IR drop are estimates, and the GDS holds no
-  SRAM layout, because the kit has none.
+- Clock insertion is about 433 ps at SS (mean at the port registers, r16),
+  half the period; with the 5% derates the latest late and the earliest
+  early clk flop lie 87.3 ps apart at SS. Its cause is traced
+  (runs/r16_make_signoff.rst, section 9; runs/r18_clock_tree.rst, section
+  2). The clk tree built by script with cloned gates (r18) lowers the mean
+  arrival at the tree stage by 66 to 72 ps (413.0 ps gated, 412.5 ps free,
+  placement parasitics) and the mean padding from 130.9 to 48.7 ps, and
+  setup after global route is +0.2 ps (r16: -19.6 ps). No routed or
+  signed-off figure exists yet, so the target of 370 ps at the port
+  registers is open. At global route with the tool's default activity the
+  new tree draws 0.88 mW more clock power than r16's, mostly in the delay
+  buffers that lift the free flops, so the clock power target (below r16's
+  8.20 mW at the workload) is likely missed.
+- Hold cells: 8,646 in r16's final database by hold_classes.py (6,753 on
+  scan hops between clock leaves, 1,384 on input ports, 240 at SRAM
+  inputs, 243 flop to flop), against a target of 4,000. r18 has 7,316 after
+  the tree and 138 at global route. The leaf scan order cost about 20 ps of
+  setup at global route in r12c and has not been tried with the new tree
+  (`SCAN_LEAF_ORDER = 0`), and the repairs' 10 ps hold margin is not set by
+  class.
+- The Liberty models' clock-to-output arcs read up to 30.6 ps below the
+  database at SS on r16 (`cr_valid`), because its port buffers sat up to
+  128 um from their pins. The port buffers are now fixed at their pins
+  (r17 and r18: every output's wire from driver to pin at most 1.1 ps at SS
+  at global route, against 45.3 ps), and `make signoff` fails where a
+  model's output group differs from the database by more than 5 ps
+  (`make handoff-compare`). On r16's views six output groups fail that
+  bound. Three of them (`scan_out` +15.1 ps, `ring_out_*` +13.7 ps and
+  `cr_tag` +12.7 ps at SS) had their buffers at their pins already and read
+  later in the model than in the database, for a cause not found. The
+  models carry no derate and no clock uncertainty. The SRAM views are
+  typical only, so paths through the SRAMs, the SRAM power and the IR drop
+  are estimates, and the GDS holds no SRAM layout, because the kit has none.
 - The ECO's swap step reads slew with both corners loaded, which misses FF
   slews; its repair's 10% slew margin cleared them (worst 0.273 ns at FF in
   r16).
