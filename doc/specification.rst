@@ -871,7 +871,8 @@ Centre                 BUFx16f      Four quadrant buffers
 Quadrant               BUFx16f      Four region buffers
 Region                 BUFx16f      The region's gate and flop drivers
 Gate driver            BUFx12       Up to three nearby clock gates
-Flop driver            BUFx12       Leaf buffers of up to 24 free flops within 20 um
+Flop driver            BUFx12       Leaf buffers (BUFx4) of up to 24 free flops
+                                    within 20 um
 Gate                   ICGx1        One buffer beside the gate
 Gate buffer            BUFx12       Its flops (a BUFx16f for more than 32), or leaf
                                     buffers of up to 32 flops within 20 um where
@@ -884,7 +885,8 @@ that it lies in the rows, and is legalized with the other cells. Free flops
 arrive earlier than gated ones, since their path has no gate. Each gate's
 subtree, and each free leaf, is therefore lifted by delay buffers (about
 25 ps each at SS) in front of its gate or leaf buffer toward the latest
-group. A gate whose subtree spreads by more than 10 ps is lifted leaf by
+group. The free leaves are BUFx4, slower than the gated side's BUFx12, so
+that fewer delay buffers are needed. A gate whose subtree spreads by more than 10 ps is lifted leaf by
 leaf. Whole buffers leave groups up to half a buffer apart, so every group
 is then brought into a window 22 ps deep below the latest one by finer
 steps: a delay buffer swapped to BUFx4 or BUFx2 in SLVT (about 5.5 and

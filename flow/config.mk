@@ -144,12 +144,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 # meet.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# post_cts.tcl can walk each scan chain again by clock leaf before the hold
-# repair (SCAN_LEAF_ORDER = 1). It halves the tree's hold cells but cost
-# about 20 ps of setup after global-route repair (runs/r12_grt_probes), so it
-# stays off until a routed run shows its setup within the ECO's reach; the
-# chains then keep their placed order, copied to scan_chains_cts.txt.
-export SCAN_LEAF_ORDER        = 0
+# post_cts.tcl walks each scan chain again by clock leaf before the hold
+# repair, so that neighbours on a chain share a leaf. With the tree builder's
+# tree it halved the tree's hold cells but cost about 20 ps of setup after
+# global-route repair (runs/r12_grt_probes). With the scripted tree it cut
+# them from 7,316 to 2,724 and setup after global route stayed met
+# (runs/r18_clock_tree, section 8).
+export SCAN_LEAF_ORDER        = 1
 
 # Hold is repaired with 10 ps to spare, since sign-off times each corner alone.
 export HOLD_SLACK_MARGIN      = 10

@@ -151,13 +151,15 @@ namespace eval gate_clones {
 # an H-tree of seven levels and gave every gate three more, so that every
 # path was then padded to the slowest one. Its levels are given in the
 # specification's clocking section. Buffers start on the flop nearest the
-# centroid of their loads, so that they lie in the rows. ring_clk keeps the
-# tree builder's tree.
+# centroid of their loads, so that they lie in the rows. The free flops'
+# leaves are BUFx4, which are slower than the gated flops' buffers, so that
+# fewer delay buffers lift them. ring_clk keeps the tree builder's tree.
 namespace eval clock_tree {
   variable block [ord::get_db_block]
   variable dbu [$block getDbUnitsPerMicron]
   variable leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   variable trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  variable free_leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   variable anchors {}
 
   proc weight_of { sink } {
@@ -341,7 +343,7 @@ namespace eval clock_tree {
       set region_leaves {}
       set part 0
       foreach group [split_span $region_flops 24 20.0] {
-        lappend region_leaves [add_buffer "leaf_${index}_$part" $leaf_master $group]
+        lappend region_leaves [add_buffer "leaf_${index}_$part" $free_leaf_master $group]
         incr part
         incr leaves
       }
