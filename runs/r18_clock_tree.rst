@@ -250,3 +250,81 @@ buffers that lift the free flops to the gated ones.
   ``PASS equiv 6 of 6 items passed``), which compares with scan_en and
   test_mode at 0 only, so the clones' test inputs rest on the scan shift
   simulation, which has not run on the new tree.
+
+8 After r18: free leaves and scan order
+=======================================
+
+Two changes were probed on r18's stitched placement. With the free flops'
+leaves on BUFx4 instead of BUFx12 (p17, against the same probe of r18's
+tree, p18) the free paths arrive later, so fewer delay buffers lift them.
+With the scan chains walked again by clock leaf (h1, ``SCAN_LEAF_ORDER =
+1``, the tree stage and global route in full) neighbours on a chain mostly
+share a leaf, and the hold repair has far less to do.
+
+=============================  ==============  ==============  ==============
+Figure                         p18 (r18)       p17             h1
+=============================  ==============  ==============  ==============
+Balanced arrival (tree, ps)    397.6 to 419.2  396.2 to 418.9  as r18
+Delay buffers                  1,155           1,025           as r18
+Clock power, default activity  11.25 mW        10.06 mW        not read
+Clock slew, worst (TT)         42.5 ps         42.5 ps         not read
+Scan hops between leaves       8,690                           2,697
+Scan wire between flops        23,984 um                       35,202 um
+Hold cells after the tree      7,316                           2,724
+Setup WNS after the tree       +0.8                            +0.6
+Hold cells at global route     138                             153
+Setup WNS after global route   +0.2                            +0.0
+Global-route wire (um)         1,075,758                       1,078,760
+=============================  ==============  ==============  ==============
+
+The clock power of p17 and p18 is read from the probe databases before
+repair, with placement parasitics at TT and the default activity, so it
+compares the two probes only. r12 traced the setup cost of the leaf order to the longer scan hops,
+which load flop outputs that also drive the output stage's gate enables
+from ``cr_ready``; with r17's port buffers those paths have more margin,
+and after h1's repairs setup is met at the tree and at global route, but
+how much of the repairs' work the longer hops cost was not measured. Both
+changes are on main from dc9c52a, which r19 runs.
+
+9 r19: the flow of dc9c52a to global route
+==========================================
+
+r19 is ``make flow-grt`` on main at dc9c52a in r18's build folder, so
+synthesis to scan stitching are r18's (their inputs are unchanged) and the
+tree and global route ran again, 18:09 to 18:30. Figures are taken as in
+section 6.
+
+.. code-block:: text
+
+   [INFO FLW-0949] Scan hops between clock leaves: 8690 in the placed order, 2697 after reordering; flop-to-flop distance 23984 um before, 35202 um after
+   [INFO FLW-0952] Clock delay buffers inserted: 1317
+   [INFO RSZ-0032] Inserted 3023 hold buffers.
+   [INFO RSZ-0032] Inserted 88 hold buffers.
+   [INFO GRT-0018] Total wirelength: 1078410 um
+
+=============================  ==============  ==============
+Figure                         r16             r19
+=============================  ==============  ==============
+Free flops: arrival (tree)     484.5           408.5
+Free flops: padding (tree)     161.6           54.1
+Gated flops: arrival (tree)    479.5           410.6
+Gated flops: padding (tree)    122.1           39.9
+Mean padding, all flops        130.9           43.1
+Setup WNS after the tree       -14.9           +0.6
+Hold cells after the tree      8,215           3,023
+Setup WNS after global route   -19.6           +1.2
+Hold cells at global route     179             88
+Global-route wire (um)         1,077,368       1,078,410
+Overflow                       0               0
+Standard cells at global route 79,903          74,039
+Cell area at global route      12,329 um2      11,731 um2
+Worst output wire, SS          45.3 ps         1.1 ps
+Clock slew, worst (TT)         42.6 ps         42.6 ps
+Clock power, default activity  10.43 mW        10.31 mW
+=============================  ==============  ==============
+
+By class the clock power is 2.93 mW of delay buffers (1,025), 0.51 mW of
+gates (435) and 6.87 mW of tree buffers. The hold cells at global route,
+3,111 in all, are within the target of 4,000, but the routed and ECO
+figures are not yet known. Section 7's list of what is not checked holds
+for r19 as well.

@@ -40,6 +40,7 @@ r15    aaec253    sign-off [17]_       +2.4      0.0       +2.6    0         0  
 r16    f13d1f1    sign-off [18]_       +5.5      0.0       +2.6    0         0      80,208       12,365
 r17    848a0d7    global route [19]_   +1.4      0.0       +10.0   0         n/a    79,892 [20]_ n/a
 r18    5b2ac0d    global route [21]_   +0.2      0.0       +10.0   0         n/a    78,479 [20]_ 12,206
+r19    dc9c52a    global route [22]_   +1.2      0.0       +10.0   0         n/a    74,039 [20]_ 11,731
 =====  =========  ===================  ========  ========  ======  ========  =====  ===========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -119,6 +120,8 @@ r18    5b2ac0d    global route [21]_   +0.2      0.0       +10.0   0         n/a
    ``make flow-grt`` from an empty build folder; figures after the
    global-route repair. The probes of the tree on r16's placement are in
    the record.
+.. [22] r18's build folder with the free clock leaves on BUFx4 and the scan
+   chains walked by clock leaf; the tree and global route ran again.
 
 2 Records
 =========

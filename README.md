@@ -32,10 +32,11 @@ was run r14, which missed the clock spread target (46.7 ps); r16 meets it
 
 The flow on main has changed since f13d1f1 and is **not yet signed off**:
 the port buffers are fixed at their pins (r17), the clk tree is built by
-script with cloned clock gates (r18, Maracayo-CKC Specification, section
-13.6), and `make signoff` also compares the hand-off models with the
-database within a 5 ps bound. Both flow changes were judged at the tree and
-at global route only (runs/r17_port_buffers.rst, runs/r18_clock_tree.rst);
+script with cloned clock gates and the scan chains are walked by clock leaf
+(r18 and r19, Maracayo-CKC Specification, section 13.6), and `make signoff`
+also compares the hand-off models with the database within a 5 ps bound.
+The flow changes were judged at the tree and at global route only
+(runs/r17_port_buffers.rst, runs/r18_clock_tree.rst);
 no detailed route, ECO or sign-off run has been made with them. Release 1.1
 stays buildable from f13d1f1 and stays the release until a release 1.2 run
 passes.
@@ -108,26 +109,25 @@ Open, each with its figure and cause:
   half the period; with the 5% derates the latest late and the earliest
   early clk flop lie 87.3 ps apart at SS. Its cause is traced
   (runs/r16_make_signoff.rst, section 9; runs/r18_clock_tree.rst, section
-  2). The clk tree built by script with cloned gates (r18) lowers the mean
-  arrival at the tree stage by 66 to 72 ps (413.0 ps gated, 412.5 ps free,
-  placement parasitics) and the mean padding from 130.9 to 48.7 ps, and
-  setup after global route is +0.2 ps (r16: -19.6 ps). No routed or
+  2). The clk tree built by script with cloned gates lowers the mean
+  arrival at the tree stage by 69 to 76 ps (r19: 410.6 ps gated, 408.5 ps
+  free, placement parasitics) and the mean padding from 130.9 to 43.1 ps,
+  and setup after global route is +1.2 ps (r16: -19.6 ps). No routed or
   signed-off figure exists yet, so the target of 370 ps at the port
-  registers is open. At global route with the tool's default activity the
-  new tree draws 0.88 mW more clock power than r16's, mostly in the delay
-  buffers that lift the free flops, so the clock power target (below r16's
-  8.20 mW at the workload) is likely missed.
+  registers and the clock power target (below r16's 8.20 mW at the
+  workload) are open. At global route with the tool's default activity the
+  tree draws 10.31 mW against r16's 10.43 mW.
 - Hold cells: 8,646 in r16's final database by hold_classes.py (6,753 on
   scan hops between clock leaves, 1,384 on input ports, 240 at SRAM
-  inputs, 243 flop to flop), against a target of 4,000. r18 has 7,316 after
-  the tree and 138 at global route. The leaf scan order cost about 20 ps of
-  setup at global route in r12c and has not been tried with the new tree
-  (`SCAN_LEAF_ORDER = 0`), and the repairs' 10 ps hold margin is not set by
+  inputs, 243 flop to flop), against a target of 4,000. With the scripted
+  tree and the scan chains walked by clock leaf (`SCAN_LEAF_ORDER = 1`),
+  r19 has 3,023 after the tree and 88 at global route; its routed and ECO
+  figures are not known. The repairs' 10 ps hold margin is not set by
   class.
 - The Liberty models' clock-to-output arcs read up to 30.6 ps below the
   database at SS on r16 (`cr_valid`), because its port buffers sat up to
   128 um from their pins. The port buffers are now fixed at their pins
-  (r17 and r18: every output's wire from driver to pin at most 1.1 ps at SS
+  (r17 to r19: every output's wire from driver to pin at most 1.1 ps at SS
   at global route, against 45.3 ps), and `make signoff` fails where a
   model's output group differs from the database by more than 5 ps
   (`make handoff-compare`). On r16's views six output groups fail that
