@@ -19,8 +19,8 @@ from the first review and 12 to 16 from the second. Findings 17 and 18 are
 counterexamples of the Murphi models of the trial and return rules, which
 changed the design in the same way (Maracayo-CKC Specification, section
 17.3). Findings 19 to 24 come from the review of the scripted clock tree of
-section 13.6, given the specification and the change, before its first
-run. Section numbers refer to Maracayo-CKC Specification unless another
+section 13.6, given the specification and the change while its probes
+ran, before its first run of the flow. Section numbers refer to Maracayo-CKC Specification unless another
 document is named.
 
 .. list-table::
@@ -235,9 +235,9 @@ document is named.
      - Shares and leaves are bounded by extent as well as count: a gate's
        share holds at most 64 flops within 45 um, a leaf at most 32 (gated)
        or 24 (free) flops within 20 um (section 13.6).
-     - r17 tree and global-route probes (runs/r17_clock_tree.rst):
-       clock slew and spread at the tree stage. Sign-off clock slew and
-       spread are not yet run.
+     - r19 (runs/r18_clock_tree.rst): worst clock slew 42.6 ps at TT at
+       global route, spread 21.6 ps at the tree stage. Sign-off clock slew
+       and spread are not yet run.
    * - 20
      - Clock tree change. A gate that the balancing splits into leaves keeps
        an unpadded clock pin, so in the output stage the gate's clock led its
@@ -249,9 +249,9 @@ document is named.
      - A gate whose enable has less than 200 ps of setup slack before the
        tree stays whole (the output stage's gates). Balancing a split gate
        at its clock pin is not done.
-     - r17 global-route probe: setup at the output-stage enables after the
-       global-route repair. The ``cr_ready`` budget at sign-off is not yet
-       run.
+     - r19: setup +1.2 ps after the global-route repair, with the
+       output stage's gates whole. The ``cr_ready`` budget at sign-off is
+       not yet run.
    * - 21
      - Clock tree change. Clones join enable nets that placement buffered
        for one gate, and nothing buffers them again before global route:
@@ -260,21 +260,23 @@ document is named.
      - medium
      - ``repair_design`` runs on the built tree before its setup and hold
        repair (post_cts.tcl).
-     - r17 tree probe: enable slew and setup after the tree's repair.
+     - r18 probe c7: ``repair_design`` after the tree buffered 18 nets;
+       setup after the tree's repair -1.1 ps (r19: +0.6 ps).
    * - 22
      - Clock tree change. Scan hops between two shares of one gate lose the
        common clock path below the gate: 41 such hops, 39 under the 10 ps
        hold margin at FF before repair.
      - low
      - None. Hold repair covers them.
-     - r17 tree probe: hold cells after the tree's repair.
+     - r19: 3,023 hold cells after the tree's repair, with the scan chains
+       walked by clock leaf.
    * - 23
      - Clock tree change. With count-only splits the insertion was not
        lowered (gated 462.7 ps and free 464.2 ps mean at SS), and the
        padding moved from the tree builder's delay buffers to the flow's.
      - low
      - Follows from finding 19.
-     - r17 tree probes: insertion by part at the tree stage.
+     - r19: mean padding 43.1 ps at the tree stage (r16: 130.9 ps).
    * - 24
      - Clock tree change. The tree builder's delay buffers were removed by
        instance name, a query that would also match a ``ring_clk`` delay
