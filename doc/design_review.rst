@@ -285,7 +285,8 @@ document is named.
      - low
      - The removal step is gone, since the tree builder now builds only
        ``ring_clk``'s tree. Section 13.6 and the scripts' comments describe
-       the tree as built.
+       the tree as built, and section 15 takes the gate lead measured on
+       r19's tree stage (up to 112 ps instead of 55 ps).
      - Reading of pre_cts.tcl, post_cts.tcl and section 13.6.
 
 

@@ -942,14 +942,16 @@ The period less 28 ps of setup uncertainty and a 30 ps skew target leaves
 and the SRAM arcs, whose views are typical only, by 10%. The scan flop
 (``SDFHx1``, LVT, SS) is taken at about 80 ps clock to output with its load
 and 30 ps setup, and the clock gate (``ICGx1``) at 45 ps enable setup. The
-gate's clock pin leads the flops it feeds by the delay of the gated branch,
-about 55 ps. The four classes are derived as follows.
+gate's clock pin leads the flops it feeds by the delay of the gate and the
+branch below it, which the tree of section 13.6 makes 51 to 112 ps (median
+83 ps, the output stage's gates 55 to 112 ps, r19's tree stage). The
+budgets take the longest. The four classes are derived as follows.
 
 ================================  ========  ===================================
 Class                             Budget    Derivation (ps)
 ================================  ========  ===================================
 Flip-flop to flip-flop            730 ps    (883 - 30) / 1.05 - 80 = 732
-Flip-flop to clock-gate enable    665 ps    (883 - 45 - 55) / 1.05 - 80 = 666
+Flip-flop to clock-gate enable    610 ps    (883 - 45 - 112) / 1.05 - 80 = 611
 SRAM output to flip-flop          580 ps    (883 - 30 - 1.1 x 218) / 1.05
                                             = 584 (estimate)
 Flip-flop to SRAM input           705 ps    (883 - 1.1 x 50) / 1.05 - 80
@@ -976,8 +978,8 @@ Ports                    Dir     External      Left inside (ps)
 =======================  ======  ============  =================================
 ``rd_*``                 in      376 ps        (941 - 376 - 28 - 30 - 30) / 1.05
                                                = 454 to the input register
-``cr_ready``             in      470 ps        (941 - 470 - 28 - 30 - 45 - 55)
-                                               / 1.05 = 298 to the output
+``cr_ready``             in      470 ps        (941 - 470 - 28 - 30 - 45 - 112)
+                                               / 1.05 = 244 to the output
                                                stage's gate enables
 ``cr_*``                 out     376 ps        (941 - 376 - 28 - 30) / 1.05
                                                - 80 = 403 from the output stage
