@@ -115,7 +115,7 @@ proc subtree_ranges { groups } {
   }
   set frontier [dict keys $ranges]
   for { set depth 0 } { $depth < 64 && [llength $frontier] > 0 } { incr depth } {
-    set next {}
+    set next [dict create]
     foreach inst $frontier {
       if { ![clock_cell $inst] } {
         continue
@@ -131,9 +131,11 @@ proc subtree_ranges { groups } {
         set high [expr { max($high, $up_high) }]
       }
       dict set ranges $up [list $low $high]
-      lappend next $up
+      dict set next $up 1
     }
-    set frontier [lsort -unique $next]
+    # Handles name cells by address, which changes from run to run, so
+    # the frontier keeps the order in which the cells were reached.
+    set frontier [dict keys $next]
   }
   return $ranges
 }
