@@ -23,9 +23,14 @@
 #           disk lacks), repairs slew and capacitance, setup to the margin
 #           and hold to 10 ps on the current extraction, legalizes the new
 #           and resized cells with every other cell locked, removes the
-#           wires of each net whose pins changed or moved, routes again (the
-#           router keeps every other wire), repairs antennas and puts the
-#           fill back. The resizer's own figures go to 5_4_eco.estimate.
+#           wires of each net whose pins changed or moved and puts back
+#           those that the repair dropped on any other net. It writes
+#           5_4_eco_unrouted.odb and the names of the nets to route,
+#           5_4_eco_reroute.nets. The resizer's own figures go to
+#           5_4_eco.estimate.
+#   route   reads 5_4_eco_unrouted.odb, routes the nets without wires (the
+#           router keeps every other wire), repairs antennas, puts the fill
+#           back and writes 5_5_eco.odb.
 #   report  extracts the current database, writes 5_5_eco.spef and
 #           5_4_eco.figures.
 #
@@ -542,6 +547,45 @@ switch -- $step {
         }
       }
     }
+
+    # Repair and the global router's incremental update drop the wires of
+    # about 1,100 further nets whose pins and cells end as they were, and a
+    # few of those nets differ from run to run (r17), which gave the route
+    # two courses from one database (r13 and r16 against r14). Each such net
+    # gets its wires back from the database that this step read, so that
+    # the route gets exactly the changed nets.
+    set saved [odb::dbDatabase_create]
+    odb::read_db $saved $::env(RESULTS_DIR)/5_5_eco.odb
+    set saved_block [[$saved getChip] getBlock]
+    set rerouted [dict create]
+    foreach name $nets {
+      dict set rerouted $name 1
+    }
+    set restored 0
+    foreach net [[eco::block] getNets] {
+      if { ![eco::signal_net $net] || [dict exists $rerouted [$net getName]]
+           || [$net getWire] ne "NULL" } {
+        continue
+      }
+      set old [$saved_block findNet [$net getName]]
+      if { $old ne "NULL" && [$old getWire] ne "NULL" } {
+        [odb::dbWire_create $net] append [$old getWire]
+        incr restored
+      }
+    }
+    odb::dbDatabase_destroy $saved
+    utl::info FLW 986 "ECO: wires of $restored unchanged nets put back"
+
+    # The route runs in a session of its own, on this database read afresh.
+    eco::write_lines 5_4_eco_reroute.nets [lsort -unique $nets]
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_unrouted.sdc
+  }
+  route {
+    load_design 5_4_eco_unrouted.odb 5_4_eco_unrouted.sdc
+    if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+      set_dont_use $::env(DONT_USE_CELLS)
+    }
     eco::route_retrying
     if { [repair_antennas] } {
       eco::route_retrying
@@ -646,7 +690,7 @@ switch -- $step {
     utl::info FLW 958 [format "ECO decision after swaps: %s" $decision]
   }
   default {
-    utl::error FLW 976 "ECO_STEP must be judge, vt, repair or report, not '$step'"
+    utl::error FLW 976 "ECO_STEP must be judge, vt, repair, route or report, not '$step'"
   }
 }
 

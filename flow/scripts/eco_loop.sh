@@ -73,6 +73,7 @@ for pass in $(seq 1 "$passes"); do
   step repair "5_4_eco_repair_$pass" "$@"
   estimate=$(figure 5_4_eco.estimate 1)
   extra=()
+  step route "5_4_eco_route_$pass" "$@"
   step report "5_4_eco_report_$pass" "$@"
   setup=$(figure 5_4_eco.figures 1)
   hold=$(figure 5_4_eco.figures 2)
