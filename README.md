@@ -91,10 +91,15 @@ Open, each with its figure and cause:
 
 - Thin margins: setup +5.5 ps at SS, hold +2.6 ps at FF (`scan_in[0]` into
   chain 0) and `cr_ready` setup +16.1 ps at SS (r16).
-- The ECO's reroute of 593 nets does not repeat exactly at the pinned
-  thread counts: r13 and r16 took one course (+6.3 ps of setup before the
-  trim), r14 another (+3.7 ps), from the same inputs. Its cause was not
-  found.
+- The ECO's reroute took two courses from the same inputs, r13 and r16
+  one (+6.3 ps of setup before the trim) and r14 another (+3.7 ps). Its
+  repair dropped the wires of about 1,100 unchanged nets besides the 593
+  changed ones, a few of them different in each run, and the router routed
+  them all (runs/r17_eco_repeat.rst). Since 3cf6d67 the repair puts those
+  wires back and the route runs in a session of its own, and two repairs
+  from r16's database gave the same pre-route DEF. The trim's order of
+  equal arrivals no longer depends on addresses (c1f560c). Neither change
+  has yet run through `make signoff`.
 - Clock insertion is about 433 ps at SS (mean at the port registers), half
   the period; with the 5% derates the latest late and the earliest early
   clk flop lie 87.3 ps apart at SS. It was not lowered. Its cause is traced
