@@ -134,7 +134,9 @@ Wires put back against the      not applicable                    80,426 nets as
 swap-pass database                                                repair; 23 list their pins in
                                                                   another order, same wires
 Route, first step               6,196 (r13, r16), 6,197 (r14)     3,926 (one run)
-Route, later steps              r16: 2,232, 119, 5, 0             1,279, 45, 3, 3 (not finished)
+Route, later steps              r16: 2,232, 119, 5, 0             1,279, 45, 3, 3, 0
+Setup, hold after the route     r16: +1.8 ps, +2.3 ps             -2.2 ps, +2.8 ps
+After the second swap pass      r16: +6.3 ps, +2.3 ps (1 swap)    +2.1 ps, +2.8 ps (1 swap)
 Trim swap list, r16's ECO       148 in r16 and in two repeats,    141 (27.8 ps, setup 5.5 ps,
 database                        151 in a later run                hold 3.7 ps), one run
 ==============================  ================================  ================================
@@ -142,19 +144,22 @@ database                        151 in a later run                hold 3.7 ps), 
 The route with the changes ran once, on the second repair's database, in
 the build folder's own ECO steps (judge and swap pass as above, repair,
 then the new route step). With 593 nets to route instead of 1,694, its first step left
-3,926 violations and its next steps 1,279, 45, 3 and 3:
+3,926 violations and its next steps 1,279, 45, 3, 3 and 0:
 
 .. code-block:: text
 
    [INFO FLW-0986] ECO: wires of 1101 unchanged nets put back
    [INFO FLW-0980] ECO route: first step, 3926 violations
-   [INFO FLW-0980] ECO route: step 1, 1279 violations
-   [INFO FLW-0980] ECO route: step 2, 45 violations
-   [INFO FLW-0980] ECO route: step 3, 3 violations
-   [INFO FLW-0980] ECO route: step 4, 3 violations
+   [INFO FLW-0980] ECO route: step 5, 0 violations
+   ECO extracted: worst setup -2.2 ps, worst hold 2.8 ps, setup TNS -2.8 ps
+   ECO swap round 1: 1 cells to SLVT, 0 undone for hold; setup 2.1 ps, hold 2.8 ps
+   ECO extracted: worst setup 2.1 ps, worst hold 2.8 ps, setup TNS 0.0 ps
 
-It was stopped in its fifth step when the time for this work ran out, so
-the changed ECO has no final violation count, extraction or timing yet.
+The ECO ends at +2.1 ps of setup and +2.8 ps of hold, against r16's +6.3
+and +2.3 ps, so setup is 4.2 ps thinner than r16's course. The route
+step's log ends with a Tcl error on its last line (``invalid command name
+"ute"``) after the database was written, because eco.tcl's header comment
+was edited while the step ran; the report steps ran after it by hand.
 The trim with the reached order ran once on r16's ECO database: rounds of
 72, 45, 19 and 5 swaps (r16: 72, 52, 19 and 5), 141 in all, with r16's
 figures (spread 27.8 ps at SS, setup 5.5 ps, hold 3.7 ps).
@@ -173,12 +178,12 @@ retry stays unrun on a route.
 7 What was not checked
 ======================
 
-* The changed ECO did not finish a route, so its timing, its violations
-  and the result of a second full run from the same database are not
-  known. The evidence of repeatability rests on the byte-identical
-  pre-route DEF of two repairs and on the router's three identical first
-  steps from one database (section 3), which ran before the change on the
-  1,694-net database.
+* The changed ECO routed once, so a second full run from the same
+  database was not compared. The evidence of repeatability rests on the
+  byte-identical pre-route DEF of two repairs and on the router's three
+  identical first steps from one database (section 3), which ran before
+  the change on the 1,694-net database. Its setup (+2.1 ps) is below
+  r16's +6.3 ps; no trim, finishing or sign-off run followed.
 * The trim with the reached order ran once; a second run for the repeat
   was not made. The later run's 151 swaps could not be traced to the
   handle order or to a different ECO database, because that run's

@@ -38,7 +38,7 @@ r13    0bba88e    sign-off [15]_       +6.3      n/a       +2.3    0         0  
 r14    7466464    sign-off [16]_       +3.7      0.0       +2.1    0         0      80,208       12,365
 r15    aaec253    sign-off [17]_       +2.4      0.0       +2.6    0         0      80,208       12,365
 r16    f13d1f1    sign-off [18]_       +5.5      0.0       +2.6    0         0      80,208       12,365
-r17    3cf6d67    ECO route [19]_      n/a       n/a       n/a     n/a       3      n/a          n/a
+r17    3cf6d67    ECO [19]_            +2.1      0.0       +2.8    n/a       0      n/a          n/a
 =====  =========  ===================  ========  ========  ======  ========  =====  ===========  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -112,9 +112,9 @@ r17    3cf6d67    ECO route [19]_      n/a       n/a       n/a     n/a       3  
    project's own passing, clock spread 27.8 ps at SS. Release 1.1.
 .. [19] The ECO's steps by hand on copies of r16's routed database, with
    the repair that puts back the wires of unchanged nets and the route in
-   a session of its own. The route was stopped in its fifth step with 3
-   violations, so there are no slacks. Not a ``make signoff``; no
-   sign-off run (see the record).
+   a session of its own. Slacks are the ECO's own extraction after its
+   second swap pass, before any trim; DRC is the route's count. Not a
+   ``make signoff``; no sign-off run (see the record).
 
 2 Records
 =========

@@ -99,7 +99,8 @@ Open, each with its figure and cause:
   wires back and the route runs in a session of its own, and two repairs
   from r16's database gave the same pre-route DEF. The trim's order of
   equal arrivals no longer depends on addresses (c1f560c). Neither change
-  has yet run through `make signoff`.
+  has yet run through `make signoff`; the changed ECO on r16's routed
+  database ended at +2.1 ps of setup and +2.8 ps of hold (r17).
 - Clock insertion is about 433 ps at SS (mean at the port registers), half
   the period; with the 5% derates the latest late and the earliest early
   clk flop lie 87.3 ps apart at SS. It was not lowered. Its cause is traced
