@@ -35,6 +35,8 @@ the port buffers are fixed at their pins (r17), the clk tree is built by
 script with cloned clock gates and the scan chains are walked by clock leaf
 (r18 and r19, Maracayo-CKC Specification, section 13.6), and `make signoff`
 also compares the hand-off models with the database within a 5 ps bound.
+The ECO reroutes only the nets it changed, and the clock trim no longer
+orders equal arrivals by database handles (r20).
 The flow changes were judged at the tree and at global route only
 (runs/r17_port_buffers.rst, runs/r18_clock_tree.rst);
 no detailed route, ECO or sign-off run has been made with them. Release 1.1
@@ -110,7 +112,9 @@ Open, each with its figure and cause:
   from r16's database gave the same pre-route DEF. The trim's order of
   equal arrivals no longer depends on addresses (c1f560c). Neither change
   has yet run through `make signoff`; the changed ECO on r16's routed
-  database ended at +2.1 ps of setup and +2.8 ps of hold (r20).
+  database ended at +2.1 ps of setup and +2.8 ps of hold (r20), against
+  +6.3 ps on r16's course. Only one full ECO run and one trim run were made
+  with the fixes, so two identical runs are shown up to the reroute only.
 - Clock insertion is about 433 ps at SS (mean at the port registers, r16),
   half the period; with the 5% derates the latest late and the earliest
   early clk flop lie 87.3 ps apart at SS. Its cause is traced
