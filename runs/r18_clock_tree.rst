@@ -328,3 +328,6 @@ gates (435) and 6.87 mW of tree buffers. The hold cells at global route,
 3,111 in all, are within the target of 4,000, but the routed and ECO
 figures are not yet known. Section 7's list of what is not checked holds
 for r19 as well.
+
+runs/pictures/r19_units.png shows r19's global-route database coloured by
+unit (``make unit-picture`` on 5_1_grt.odb).
