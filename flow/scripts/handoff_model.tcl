@@ -16,6 +16,16 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODEL_SDC)
 
+# Output loads
+# The model's tables carry the output load, so it is written at none. The
+# SDC's 5 fF has already reached the port drivers' delays when read_sdc timed
+# the design for its clock arrivals. With SPEF loaded, OpenSTA keeps that
+# load through a later set_load and through write_timing_model, which then
+# counts it twice (up to 15 ps at SS on r16). Reading the parasitics again
+# makes the drivers be timed at the new load.
+set_load 0 [all_outputs]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
 set lib $::env(HANDOFF_LIB)
 write_timing_model -scene $scene -library_name [file rootname [file tail $lib]] \
   -cell_name $::env(DESIGN_NAME) $lib.raw
