@@ -69,6 +69,7 @@ def read_model(path, load):
     """{(pin, timing_type): {rise|fall: ps}}"""
     arcs = defaultdict(dict)
     pin = timing = table = index = None
+    driven = load
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
@@ -76,7 +77,7 @@ def read_model(path, load):
             if opened:
                 group, name = opened.groups()
                 if group == "pin":
-                    pin = name
+                    pin, driven = name, load
                 elif group == "timing":
                     timing = {}
                 else:
@@ -91,6 +92,13 @@ def read_model(path, load):
                     timing = None
                 continue
             if timing is None:
+                # The delay tables are indexed by the driver's whole load, and
+                # the port net's own capacitance stands as the pin's. The
+                # parent's STA adds that to the load it sees (OpenSTA does),
+                # so the tables are read at the SDC's load plus it.
+                found = re.match(r'^capacitance\s*:\s*([0-9.eE+-]+)\s*;$', stripped)
+                if found and pin is not None:
+                    driven = load + float(found.group(1))
                 continue
             attribute = re.match(r'^(\w+)\s*:\s*"?([^";]*)"?\s*;$', stripped)
             if attribute:
@@ -104,9 +112,9 @@ def read_model(path, load):
                 elif numbers.group(1) == "index_2":
                     raise Unreadable(f"{path}: a two-dimensional table at {pin}")
                 elif table in ("cell_rise", "rise_constraint"):
-                    timing.setdefault("values", {})["rise"] = interpolate(index or [], figures, load)
+                    timing.setdefault("values", {})["rise"] = interpolate(index or [], figures, driven)
                 elif table in ("cell_fall", "fall_constraint"):
-                    timing.setdefault("values", {})["fall"] = interpolate(index or [], figures, load)
+                    timing.setdefault("values", {})["fall"] = interpolate(index or [], figures, driven)
     return arcs
 
 
