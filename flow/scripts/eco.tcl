@@ -28,9 +28,12 @@
 #           5_4_eco_unrouted.odb and the names of the nets to route,
 #           5_4_eco_reroute.nets. The resizer's own figures go to
 #           5_4_eco.estimate.
-#   route   reads 5_4_eco_unrouted.odb, routes the nets without wires (the
-#           router keeps every other wire), repairs antennas, puts the fill
-#           back and writes 5_5_eco.odb.
+#   route   reads 5_4_eco_unrouted.odb, destroys the wires of the nets in
+#           5_4_eco_retry.nets, routes the nets without wires (the router
+#           keeps every other wire), repairs antennas, puts the fill back
+#           and writes 5_5_eco.odb. It fails if any violation is left, and
+#           on DRT-1231 it lists the pin's net and stops, for eco_loop.sh
+#           to run it again.
 #   report  extracts the current database, writes 5_5_eco.spef and
 #           5_4_eco.figures.
 #
@@ -233,49 +236,60 @@ proc route { } {
     utl::info FLW 980 "ECO route: step $step, $left violations"
   }
   drt::step_end
+  return $left
 }
 
 # On r09 the router stopped in its second repair step with DRT-1231 on a
 # flop's D pin, a net the repair had not touched: the wires routed around it
 # left its pin no access point. The error names the pin only in the log, so
-# the step's own log is read for it. That net's wires are destroyed too, and
-# the route runs again from its first step, which keeps every other wire.
-# This retry has not yet run on the block.
-proc route_retrying { } {
+# the step's own log is read for it, and its net is added to
+# 5_4_eco_retry.nets. The session then stops, and eco_loop.sh runs the route
+# step again, which destroys those nets' wires too on the database read
+# afresh. On r21 a retry inside the same session kept the failed step's
+# partial wires, and 4,178 violations stayed through 40 router steps.
+proc route_or_list { } {
+  if { ![catch { route } left] } {
+    return $left
+  }
+  set message $left
   set log ""
   if { [info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)] } {
     set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   }
-  set seen {}
-  for { set attempt 1 } { $attempt <= 5 } { incr attempt } {
-    if { ![catch { route } message] } {
-      return
-    }
-    # The failed step leaves the router's single-step session open.
-    catch { drt::step_end }
-    if { ![string match "*DRT-1231*" $message] || $log eq "" || ![file exists $log] } {
-      error $message
-    }
-    set in [open $log]
-    set text [read $in]
-    close $in
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    set pin [lindex $pins end]
-    set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
-    set inst [[block] findInst $inst_name]
-    if { $pin eq "" || $inst eq "NULL" || $inst eq {} || $pin in $seen } {
-      error $message
-    }
-    lappend seen $pin
-    set iterm [$inst findITerm [string range $pin [expr { [string last / $pin] + 1 }] end]]
-    set net [$iterm getNet]
-    utl::warn FLW 987 "ECO route: DRT-1231 at $pin, attempt $attempt; the wires of [$net getName] are destroyed and the route runs again"
-    set wire [$net getWire]
-    if { $wire ne "NULL" && $wire ne {} } {
-      odb::dbWire_destroy $wire
-    }
+  if { ![string match "*DRT-1231*" $message] || $log eq "" || ![file exists $log] } {
+    error $message
   }
-  error "ECO route: DRT-1231 after 5 attempts"
+  set in [open $log]
+  set text [read $in]
+  close $in
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  set pin [lindex $pins end]
+  set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+  set inst [[block] findInst $inst_name]
+  if { $pin eq "" || $inst eq "NULL" || $inst eq {} } {
+    error $message
+  }
+  set iterm [$inst findITerm [string range $pin [expr { [string last / $pin] + 1 }] end]]
+  set net [[$iterm getNet] getName]
+  set listed [retry_nets]
+  if { $net in $listed } {
+    error "ECO route: DRT-1231 at $pin again, although the wires of $net were destroyed"
+  }
+  lappend listed $net
+  write_lines 5_4_eco_retry.nets $listed
+  utl::error FLW 987 "ECO route: DRT-1231 at $pin; $net is listed for the next route session"
+}
+
+# Nets whose wires the route step destroys after a DRT-1231
+proc retry_nets { } {
+  set file $::env(RESULTS_DIR)/5_4_eco_retry.nets
+  if { ![file exists $file] } {
+    return {}
+  }
+  set in [open $file]
+  set nets [split [string trim [read $in]] "\n"]
+  close $in
+  return $nets
 }
 
 
@@ -578,6 +592,7 @@ switch -- $step {
 
     # The route runs in a session of its own, on this database read afresh.
     eco::write_lines 5_4_eco_reroute.nets [lsort -unique $nets]
+    file delete -force $::env(RESULTS_DIR)/5_4_eco_retry.nets
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_unrouted.sdc
   }
@@ -586,9 +601,23 @@ switch -- $step {
     if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
       set_dont_use $::env(DONT_USE_CELLS)
     }
-    eco::route_retrying
+    foreach name [eco::retry_nets] {
+      set net [[eco::block] findNet $name]
+      if { $net eq "NULL" || $net eq {} } {
+        utl::error FLW 989 "ECO route: listed net $name is not in the database"
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" && $wire ne {} } {
+        odb::dbWire_destroy $wire
+      }
+      utl::warn FLW 988 "ECO route: wires of $name destroyed after DRT-1231"
+    }
+    set left [eco::route_or_list]
     if { [repair_antennas] } {
-      eco::route_retrying
+      set left [eco::route_or_list]
+    }
+    if { $left > 0 } {
+      utl::error FLW 990 "ECO route: $left violations left"
     }
     filler_placement $::env(FILL_CELLS)
     global_connect

@@ -25,6 +25,28 @@ step() {
   fi
 }
 
+# A route that stops on DRT-1231 lists the pin's net in 5_4_eco_retry.nets
+# and is run again, which destroys that net's wires too (eco.tcl).
+route_step() {
+  local stem=$1 attempt listed
+  shift
+  for attempt in 1 2 3 4 5; do
+    listed=$(cat "$results/5_4_eco_retry.nets" 2>/dev/null | wc -l)
+    rm -f "$results/5_4_eco.step"
+    "$@" ECO_STEP=route RUN_LOG_NAME_STEM="${stem}_$attempt" "${extra[@]}"
+    if [ "$(cat "$results/5_4_eco.step" 2>/dev/null)" = route ]; then
+      return 0
+    fi
+    if [ "$(cat "$results/5_4_eco_retry.nets" 2>/dev/null | wc -l)" -le "$listed" ]; then
+      echo "eco_loop: step route ($stem, attempt $attempt) did not finish"
+      exit 1
+    fi
+    log "route attempt $attempt stopped on DRT-1231: $(tail -1 "$results/5_4_eco_retry.nets") listed, route again"
+  done
+  echo "eco_loop: route ($stem) stopped on DRT-1231 in 5 attempts"
+  exit 1
+}
+
 figure() {
   sed -n "${2}p" "$results/$1"
 }
@@ -73,7 +95,7 @@ for pass in $(seq 1 "$passes"); do
   step repair "5_4_eco_repair_$pass" "$@"
   estimate=$(figure 5_4_eco.estimate 1)
   extra=()
-  step route "5_4_eco_route_$pass" "$@"
+  route_step "5_4_eco_route_$pass" "$@"
   step report "5_4_eco_report_$pass" "$@"
   setup=$(figure 5_4_eco.figures 1)
   hold=$(figure 5_4_eco.figures 2)
