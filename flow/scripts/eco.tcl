@@ -384,6 +384,38 @@ proc swap_hold_paths { floor setup_room made_name } {
   return [llength $chosen]
 }
 
+# repair_timing -hold can leave a few endpoints under its margin (RSZ-0064;
+# on r21 an SRAM data input at -4.1 ps at FF, with 139 ps of setup to
+# spare). Each such endpoint gets a delay cell in front of its pin, where
+# setup at the pin has room for it; returns how many were inserted.
+proc hold_cells_at_pins { floor setup_room cell } {
+  set count 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                 -slack_max $floor] {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    if { [$pin is_top_level_port] } {
+      utl::warn FLW 991 "ECO hold: $name is a port, left as it is"
+      continue
+    }
+    set room [get_property $pin slack_max]
+    if { $room < $setup_room } {
+      utl::warn FLW 991 [format "ECO hold: %s has %.1f ps of setup, left as it is" $name $room]
+      continue
+    }
+    set index 1
+    while { [[block] findInst eco_hold_$index] ne "NULL" } {
+      incr index
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    utl::info FLW 992 [format "ECO hold: eco_hold_%d in front of %s (hold %.1f ps, setup %.1f ps)" \
+      $index $name [get_property $end slack] $room]
+    incr count
+  }
+  return $count
+}
+
 # Undoes this round's swaps on hold paths under the floor; returns how many
 proc undo_on_hold_paths { floor round_name } {
   upvar $round_name round
@@ -525,6 +557,11 @@ switch -- $step {
     set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
+    for { set round 1 } { $round <= 3 } { incr round } {
+      if { [eco::hold_cells_at_pins [expr { $hold_margin / 2.0 }] 60 HB1xp67_ASAP7_75t_L] == 0 } {
+        break
+      }
+    }
     set_dont_use $hold_cells
     lassign [eco::figures "repair, estimated"] setup hold
     eco::write_lines 5_4_eco.estimate [list $setup $hold]
