@@ -389,16 +389,24 @@ proc swap_hold_paths { floor setup_room made_name } {
 # spare). Each such endpoint gets a delay cell in front of its pin, where
 # setup at the pin has room for it; returns how many were inserted.
 proc hold_cells_at_pins { floor setup_room cell } {
-  set count 0
+  # The path ends go stale once a cell is inserted, so only names are kept.
+  set names {}
   foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
                  -slack_max $floor] {
-    set pin [get_property $end endpoint]
-    set name [get_full_name $pin]
-    if { [$pin is_top_level_port] } {
+    lappend names [get_full_name [lindex [[$end path] pins] end]]
+  }
+  set count 0
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if { $pin eq {} } {
       utl::warn FLW 991 "ECO hold: $name is a port, left as it is"
       continue
     }
+    set hold [get_property $pin slack_min]
     set room [get_property $pin slack_max]
+    if { $hold >= $floor } {
+      continue
+    }
     if { $room < $setup_room } {
       utl::warn FLW 991 [format "ECO hold: %s has %.1f ps of setup, left as it is" $name $room]
       continue
@@ -410,7 +418,7 @@ proc hold_cells_at_pins { floor setup_room cell } {
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     utl::info FLW 992 [format "ECO hold: eco_hold_%d in front of %s (hold %.1f ps, setup %.1f ps)" \
-      $index $name [get_property $end slack] $room]
+      $index $name $hold $room]
     incr count
   }
   return $count
