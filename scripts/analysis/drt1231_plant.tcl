@@ -4,15 +4,15 @@
 # -----------------------------------------------------------------------------
 
 # drt1231_retry.sh runs this under ORFS's run target on the platform's gcd
-# example, with DRT1231_STEP set to plant and then to retry.
+# example, with DRT1231_STEP set to plant before eco.tcl's route step and to
+# check after it.
 #
 # The router takes a pin into a window when a wire of its net ends on the
 # pin's shape there with a truncated end, and it keeps only those access
 # points of the pin that lie inside the window. With none left it stops with
 # DRT-1231. The plant step gives such a wire end to a pin that crosses an edge
 # of the ECO route's first windows (seven routing cells from the die's
-# origin), on the side of the edge that holds none of its access points. The
-# retry step runs eco.tcl's route_retrying on that database.
+# origin), on the side of the edge that holds none of its access points.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
@@ -167,49 +167,37 @@ switch -- $::env(DRT1231_STEP) {
     odb::dbNet_destroy $piece_net
 
     utl::info FLW 926 "DRT-1231 plant: [llength $candidates] pin shapes qualify; $pin (net [$net getName]) gets M1 from ($x1 $y1) to ($x2 $y2), across the window edge $axis = $at from the $count access points on its shapes"
-    set out [open $results/drt1231.pin w]
-    puts $out $pin
-    close $out
+    foreach {file text} [list drt1231.pin $pin drt1231.net [$net getName]] {
+      set out [open $results/$file w]
+      puts $out $text
+      close $out
+    }
     orfs_write_db $results/drt1231_planted.odb
   }
-  retry {
-    load_design drt1231_planted.odb 5_route.sdc
-
-    # eco.tcl's procs only, since sourcing the file would run its steps
-    set in [open $::env(ECO_SCRIPT)]
-    set text [read $in]
-    close $in
-    set start [string first "namespace eval eco \{" $text]
-    set end [string first "\n\}\n" $text $start]
-    while { $start >= 0 && $end >= 0 && ![info complete [string range $text $start [expr {$end + 2}]]] } {
-      set end [string first "\n\}\n" $text [expr {$end + 1}]]
-    }
-    if { $start < 0 || $end < 0 } {
-      utl::error FLW 928 "DRT-1231 retry: no namespace eco in $::env(ECO_SCRIPT)"
-    }
-    eval [string range $text $start [expr {$end + 2}]]
-    if { [info procs ::eco::route_retrying] eq {} } {
-      utl::error FLW 928 "DRT-1231 retry: no route_retrying in $::env(ECO_SCRIPT)"
-    }
-
-    eco::route_retrying
-
-    # Result
-    set in [open $::env(RESULTS_DIR)/drt1231.pin]
+  check {
+    load_design 5_5_eco.odb 5_4_eco_unrouted.sdc
+    set in [open $results/drt1231.pin]
     set pin [string trim [read $in]]
     close $in
     set slash [string last / $pin]
     set iterm [[[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]] \
       findITerm [string range $pin [expr {$slash + 1}] end]]
     set net [$iterm getNet]
-    set left [detailed_route_num_drvs]
-    if { [$net getWire] eq "NULL" || ![design_is_routed] || $left != 0 } {
-      utl::error FLW 928 "DRT-1231 retry: $left violations, net [$net getName] [expr {[$net getWire] eq "NULL" ? "unrouted" : "routed"}]"
+
+    # The route step's last violation report holds no violation when none is left.
+    set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    set left -1
+    if { [file exists $report] } {
+      set in [open $report]
+      set left [regexp -all -line {^\s*violation type:} [read $in]]
+      close $in
     }
-    utl::info FLW 927 "DRT-1231 retry: route ended with 0 violations, net [$net getName] and every other net routed"
-    orfs_write_db $::env(RESULTS_DIR)/drt1231_routed.odb
+    if { [$net getWire] eq "NULL" || ![design_is_routed] || $left != 0 } {
+      utl::error FLW 928 "DRT-1231 retry: [expr {$left < 0 ? "no violation report" : "$left violations"}], net [$net getName] [expr {[$net getWire] eq "NULL" ? "unrouted" : "routed"}]"
+    }
+    utl::info FLW 927 "DRT-1231 retry: 0 violations, net [$net getName] and every other net routed"
   }
   default {
-    utl::error FLW 928 "DRT1231_STEP must be plant or retry, not '$::env(DRT1231_STEP)'"
+    utl::error FLW 928 "DRT1231_STEP must be plant or check, not '$::env(DRT1231_STEP)'"
   }
 }
