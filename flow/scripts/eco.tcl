@@ -393,7 +393,7 @@ proc hold_cells_at_pins { floor setup_room cell } {
   set names {}
   foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
                  -slack_max $floor] {
-    lappend names [get_full_name [lindex [[$end path] pins] end]]
+    lappend names [get_full_name [lindex [[$end path] pins] 0]]
   }
   set count 0
   foreach name $names {
@@ -411,14 +411,11 @@ proc hold_cells_at_pins { floor setup_room cell } {
       utl::warn FLW 991 [format "ECO hold: %s has %.1f ps of setup, left as it is" $name $room]
       continue
     }
-    set index 1
-    while { [[block] findInst eco_hold_$index] ne "NULL" } {
-      incr index
-    }
+    # insert_buffer numbers the names it is given.
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    utl::info FLW 992 [format "ECO hold: eco_hold_%d in front of %s (hold %.1f ps, setup %.1f ps)" \
-      $index $name $hold $room]
+      -buffer_name eco_hold -net_name eco_hold_net
+    utl::info FLW 992 [format "ECO hold: %s in front of %s (hold %.1f ps, setup %.1f ps)" \
+      $cell $name $hold $room]
     incr count
   }
   return $count
