@@ -306,12 +306,21 @@ sinks, which fall on SRAM clock pins. The port budgets count from the mean
 arrival at the port registers, which on r16 is 433.2 ps at SS, 329.5 ps at
 TT and 270.7 ps at FF for ``clk``, and 131.9, 96.4 and 76.2 ps for
 ``ring_clk`` (section 2). ``make handoff-compare`` times the models against
-the database (runs/r14_handoff_models.rst). Their clock-to-output arcs
-leave out the wire from each output's port buffer to its pin, which they
-carry only as pin capacitance: up to 35.7 ps at SS on ``cr_valid``, and
-more than 10 ps on 30 outputs, all of ``cr_data``, ``cr_valid`` and
-``queue_almost_full`` (runs/r16_make_signoff.rst, section 11). The parent
-should add that wire to those arcs or take them from the block's SPEF.
+the database (runs/r14_handoff_models.rst).
+
+The clock-to-output arcs of release 1.1's models are wrong on every output.
+The SDC's 5 fF output load is counted twice in them, so they read 10.7 to
+16.8 ps late at SS and 5.9 to 11.5 ps late at FF, which is pessimistic for
+the parent's setup and optimistic for its hold
+(runs/r22_models_drt1231.rst, section 1). On ``cr_data``, ``cr_valid`` and
+``queue_almost_full`` the port buffers stand up to 128 um from their pins,
+and that wire is left out of the arcs, which pulls them early by up to
+30.6 ps at SS on ``cr_valid``. The parent should time the block's outputs
+from the block's netlist and SPEF rather than from the 1.1 models, or
+rebuild the models with ``make handoff`` from a commit after 18a47b6, which
+writes them at no output load. Those rebuilt models agree with the database
+within 4.4 ps at SS on every output group, and within 6.0 ps at FF
+(``cr_valid``).
 
 
 12 Port budgets as met
@@ -391,11 +400,11 @@ The release (run r16) carries the open items below, each with its figure.
   section 17): a division step used only to rebuild the check symbol, the
   ``configured`` term of the flag, which ``enable`` implies, and a snapshot
   arming bit that only a reset shorter than the 40 ns minimum could expose.
-- The Liberty models carry no derate and no clock uncertainty, and their
-  clock-to-output arcs leave out the port buffers' wires to their pins, up
-  to 35.7 ps at SS (section 11); the port buffers were not moved to their
-  pins. The SRAM views are typical only, so paths through the SRAMs, the
-  SRAM power and the IR drop are estimates, and the GDS holds no SRAM
-  layout, because the kit has none.
+- The Liberty models carry no derate and no clock uncertainty. Release
+  1.1's models count the output load twice (10.7 to 16.8 ps late at SS on
+  every output) and leave out the port buffers' wires to their pins, up to
+  30.6 ps at SS (section 11). The SRAM views are typical only, so paths
+  through the SRAMs, the SRAM power and the IR drop are estimates, and the
+  GDS holds no SRAM layout, because the kit has none.
 - Known nit: place_macros.tcl's error for a macro with no signal pin on M4
   reuses the message id FLW 915 of its placement report.

@@ -95,10 +95,13 @@ The release carries the limitations below.
 * The GDS holds no SRAM layout, because the kit has none, so DRC and LVS
   cover the standard cells and the routing around empty macro cells.
 * The Liberty models carry no OCV derate and no clock uncertainty. Their
-  clock-to-output arcs leave out the wire from each output's port buffer to
-  its pin, which they carry only as pin capacitance: up to 35.7 ps at SS on
-  ``cr_valid``, whose port buffer sits 128 um from its pin, and more than
-  10 ps on 30 outputs (runs/r16_make_signoff.rst, section 11).
+  clock-to-output arcs count the SDC's 5 fF output load twice, which puts
+  every output 10.7 to 16.8 ps late at SS and 5.9 to 11.5 ps late at FF,
+  and they leave out the wire from each output's port buffer to its pin,
+  which pulls ``cr_valid`` 30.6 ps early at SS, its buffer sitting 128 um
+  from its pin (runs/r22_models_drt1231.rst, section 1). This was found
+  after the release. Models rebuilt by ``make handoff`` from a commit after
+  18a47b6 agree with the database within 4.4 ps at SS and 6.0 ps at FF.
 * The design is above its planned size: 62,681 synthesized cells against
   about 48,000 at LANES 4, and 80,208 standard cells in the final database,
   8,401 of them hold cells.

@@ -42,6 +42,8 @@ r17    848a0d7    global route [19]_   +1.4      0.0       +10.0   0         n/a
 r18    5b2ac0d    global route [21]_   +0.2      0.0       +10.0   0         n/a    78,479 [20]_   12,206
 r19    dc9c52a    global route [22]_   +1.2      0.0       +10.0   0         n/a    74,039 [20]_   11,731
 r20    3cf6d67    ECO [23]_            +2.1      0.0       +2.8    n/a       0      n/a            n/a
+r21    bf72ebc    ECO [24]_            -0.1      -0.0001   -1.1    0         4,178  n/a            n/a
+r21b   6ffea29    sign-off [25]_       +8.9      0.0       +6.7    0         0      74,493         11,785
 =====  =========  ===================  ========  ========  ======  ========  =====  =============  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -128,6 +130,14 @@ r20    3cf6d67    ECO [23]_            +2.1      0.0       +2.8    n/a       0  
    a session of its own. Slacks are the ECO's own extraction after its
    second swap pass, before any trim; DRC is the route's count. Not a
    ``make signoff``; no sign-off run (see the record).
+.. [24] ``make signoff THREADS=8`` with an empty build folder, stopped in
+   the ECO's second pass. Slacks are the ECO's own extraction after its
+   first pass, whose route met DRT-1231 and, after the retry inside the
+   session, left 4,178 violations (see the record).
+.. [25] r21's build continued from its routed database (``make flow-all
+   THREADS=8``) with the ECO of 6ffea29, then the sign-off run alone:
+   SIGNOFF FAIL on clock slew at TT (60.4 ps), one data slew (0.3232 ns)
+   and the record. Not a clean ``make signoff``.
 
 2 Records
 =========
@@ -174,3 +184,8 @@ r20    3cf6d67    ECO [23]_            +2.1      0.0       +2.8    n/a       0  
 * ``r20_eco_repeat.rst``: the ECO and the trim repeated from r16's
   databases; the wires that the repair dropped on unchanged nets, and the
   trim's order of equal arrivals.
+* ``r21_make_signoff.rst``: ``make signoff`` of the scripted clock tree,
+  DRT-1231 on the block in the ECO's route and the retry in a new session,
+  and the build continued from routing (r21b) through sign-off.
+* ``r22_models_drt1231.rst``: the output load counted twice in the hand-off
+  models, and the ECO's DRT-1231 retry on a planted case.

@@ -399,7 +399,7 @@ proc hold_cells_at_pins { floor setup_room cell } {
   foreach name $names {
     set pin [get_pins -quiet $name]
     if { $pin eq {} } {
-      utl::warn FLW 991 "ECO hold: $name is a port, left as it is"
+      utl::warn FLW 920 "ECO hold: $name is a port, left as it is"
       continue
     }
     set hold [get_property $pin slack_min]
@@ -408,13 +408,13 @@ proc hold_cells_at_pins { floor setup_room cell } {
       continue
     }
     if { $room < $setup_room } {
-      utl::warn FLW 991 [format "ECO hold: %s has %.1f ps of setup, left as it is" $name $room]
+      utl::warn FLW 920 [format "ECO hold: %s has %.1f ps of setup, left as it is" $name $room]
       continue
     }
     # insert_buffer numbers the names it is given.
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -buffer_name eco_hold -net_name eco_hold_net
-    utl::info FLW 992 [format "ECO hold: %s in front of %s (hold %.1f ps, setup %.1f ps)" \
+    utl::info FLW 925 [format "ECO hold: %s in front of %s (hold %.1f ps, setup %.1f ps)" \
       $cell $name $hold $room]
     incr count
   }
@@ -646,20 +646,20 @@ switch -- $step {
     foreach name [eco::retry_nets] {
       set net [[eco::block] findNet $name]
       if { $net eq "NULL" || $net eq {} } {
-        utl::error FLW 989 "ECO route: listed net $name is not in the database"
+        utl::error FLW 910 "ECO route: listed net $name is not in the database"
       }
       set wire [$net getWire]
       if { $wire ne "NULL" && $wire ne {} } {
         odb::dbWire_destroy $wire
       }
-      utl::warn FLW 988 "ECO route: wires of $name destroyed after DRT-1231"
+      utl::warn FLW 909 "ECO route: wires of $name destroyed after DRT-1231"
     }
     set left [eco::route_or_list]
     if { [repair_antennas] } {
       set left [eco::route_or_list]
     }
     if { $left > 0 } {
-      utl::error FLW 990 "ECO route: $left violations left"
+      utl::error FLW 919 "ECO route: $left violations left"
     }
     filler_placement $::env(FILL_CELLS)
     global_connect

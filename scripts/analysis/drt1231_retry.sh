@@ -80,7 +80,7 @@ expect() {
 expect "$first" "[ERROR DRT-1231] Pin $pin does not have access point"
 expect "$first" "[ERROR FLW-0987] ECO route: DRT-1231 at $pin; $net is listed for the next route session"
 expect "$results/5_4_eco_passes.log" "route attempt 1 stopped on DRT-1231: $net listed, route again"
-expect "$second" "[WARNING FLW-0988] ECO route: wires of $net destroyed after DRT-1231"
+expect "$second" "[WARNING FLW-0909] ECO route: wires of $net destroyed after DRT-1231"
 expect "$logs/drt1231_check.log" "[INFO FLW-0927] DRT-1231 retry: 0 violations, net $net and every other net routed"
 if [ "$(cat "$results/5_4_eco_retry.nets" 2>/dev/null)" != "$net" ]; then
   echo "drt1231_retry: 5_4_eco_retry.nets does not hold exactly $net"
@@ -100,7 +100,7 @@ if [ "$routed" -ne 0 ] || [ -e "$logs/5_4_eco_route_1_3.log" ]; then
   status=1
 fi
 for file in "$first" "$second" "$logs/drt1231_check.log"; do
-  grep -E "DRT-1231|FLW-09(2[678]|8[0-9]|90|74)" "$file" 2>/dev/null || true
+  grep -E "DRT-1231|FLW-09(09|19|2[678]|8[0-9]|90|74)" "$file" 2>/dev/null || true
 done
 cat "$results/5_4_eco_passes.log" 2>/dev/null || true
 if [ "$status" -eq 0 ]; then

@@ -30,18 +30,26 @@ from `make handoff`, and doc/integration.rst is written for it. Release 1.0
 was run r14, which missed the clock spread target (46.7 ps); r16 meets it
 (27.8 ps at SS).
 
-The flow on main has changed since f13d1f1 and is **not yet signed off**:
-the port buffers are fixed at their pins (r17), the clk tree is built by
+The flow on main has changed since f13d1f1 and is **not yet signed off**.
+The port buffers are fixed at their pins (r17), the clk tree is built by
 script with cloned clock gates and the scan chains are walked by clock leaf
-(r18 and r19, Maracayo-CKC Specification, section 13.6), and `make signoff`
-also compares the hand-off models with the database within a 5 ps bound.
-The ECO reroutes only the nets it changed, and the clock trim no longer
-orders equal arrivals by database handles (r20).
-The flow changes were judged at the tree and at global route only
-(runs/r17_port_buffers.rst, runs/r18_clock_tree.rst);
-no detailed route, ECO or sign-off run has been made with them. Release 1.1
-stays buildable from f13d1f1 and stays the release until a release 1.2 run
-passes.
+(r18 and r19, Maracayo-CKC Specification, section 13.6), the ECO reroutes
+only the nets it changed (r20) and routes again in a new session after
+DRT-1231 (r21), and the hand-off models are written at no output load
+(r22). Run r21, a `make signoff THREADS=8` of bf72ebc with an empty build
+folder, met DRT-1231 in the ECO's route and was stopped there; r21b
+continued that build from its routed database with the ECO of 6ffea29
+(runs/r21_make_signoff.rst). Its sign-off run gave
+`SIGNOFF FAIL maracayo_ckc (not signed off): 26 passed; failed: clocks, electrical, record`.
+Setup (+8.9 ps at SS), hold (+6.7 ps at FF), routing, DRC, LVS, IR drop,
+equivalence and the bench pass. Three clock pins have 60.4 ps of slew at
+TT against 60 ps, and one clock gate's test enable pin has 0.3232 ns of
+slew against 0.32 ns. The record check fails because the cell area
+(11,785 against 12,365 um2) and the count of excepted endpoints (5,744
+against 5,718) moved from release 1.1's, which a `--record` run settles
+once the block passes. r21b is not a clean `make signoff`, so it
+could not be a release in any case. Release 1.1 stays buildable from
+f13d1f1 and stays the release until a release 1.2 run passes.
 
 ## Targets and results
 
@@ -102,7 +110,10 @@ input.
 Open, each with its figure and cause:
 
 - Thin margins: setup +5.5 ps at SS, hold +2.6 ps at FF (`scan_in[0]` into
-  chain 0) and `cr_ready` setup +16.1 ps at SS (r16).
+  chain 0) and `cr_ready` setup +16.1 ps at SS (r16). r21b has +8.9 ps of
+  setup at SS and +6.7 ps of hold at FF (aim: +15 ps of setup), after
+  1,343 SLVT swaps in the ECO (r16: 1,489), and draws 66.65 mW at the
+  workload (r16: 66.28 mW; aim below 64 mW).
 - The ECO's reroute took two courses from the same inputs, r13 and r16
   one (+6.3 ps of setup before the trim) and r14 another (+3.7 ps). Its
   repair dropped the wires of about 1,100 unchanged nets besides the 593
@@ -110,48 +121,74 @@ Open, each with its figure and cause:
   them all (runs/r20_eco_repeat.rst). Since 3cf6d67 the repair puts those
   wires back and the route runs in a session of its own, and two repairs
   from r16's database gave the same pre-route DEF. The trim's order of
-  equal arrivals no longer depends on addresses (c1f560c). Neither change
-  has yet run through `make signoff`; the changed ECO on r16's routed
-  database ended at +2.1 ps of setup and +2.8 ps of hold (r20), against
-  +6.3 ps on r16's course. Only one full ECO run and one trim run were made
-  with the fixes, so two identical runs are shown up to the reroute only.
-- Clock insertion is about 433 ps at SS (mean at the port registers, r16),
-  half the period; with the 5% derates the latest late and the earliest
-  early clk flop lie 87.3 ps apart at SS. Its cause is traced
-  (runs/r16_make_signoff.rst, section 9; runs/r18_clock_tree.rst, section
-  2). The clk tree built by script with cloned gates lowers the mean
-  arrival at the tree stage by 69 to 76 ps (r19: 410.6 ps gated, 408.5 ps
-  free, placement parasitics) and the mean padding from 130.9 to 43.1 ps,
-  and setup after global route is +1.2 ps (r16: -19.6 ps). No routed or
-  signed-off figure exists yet, so the target of 370 ps at the port
-  registers and the clock power target (below r16's 8.20 mW at the
-  workload) are open. At global route with the tool's default activity the
-  tree draws 10.31 mW against r16's 10.43 mW.
-- Hold cells: 8,646 in r16's final database by hold_classes.py (6,753 on
-  scan hops between clock leaves, 1,384 on input ports, 240 at SRAM
-  inputs, 243 flop to flop), against a target of 4,000. With the scripted
-  tree and the scan chains walked by clock leaf (`SCAN_LEAF_ORDER = 1`),
-  r19 has 3,023 after the tree and 88 at global route; its routed and ECO
-  figures are not known. The repairs' 10 ps hold margin is not set by
-  class.
-- The Liberty models' clock-to-output arcs read up to 30.6 ps below the
-  database at SS on r16 (`cr_valid`), because its port buffers sat up to
-  128 um from their pins. The port buffers are now fixed at their pins
-  (r17 to r19: every output's wire from driver to pin at most 1.1 ps at SS
-  at global route, against 45.3 ps), and `make signoff` fails where a
-  model's output group differs from the database by more than 5 ps
-  (`make handoff-compare`). On r16's views six output groups fail that
-  bound. Three of them (`scan_out` +15.1 ps, `ring_out_*` +13.7 ps and
-  `cr_tag` +12.7 ps at SS) had their buffers at their pins already and read
-  later in the model than in the database, for a cause not found. The
-  models carry no derate and no clock uncertainty. The SRAM views are
+  equal arrivals no longer depends on addresses (c1f560c). In r21 and r21b
+  the ECO's first pass ran twice from one routed database: the swaps (1,341),
+  the changed nets (2,215) and the route's first step (6,732 violations)
+  were equal, but the repair put back the wires of 2,896 and 2,892
+  unchanged nets, and the two pre-route databases were not compared. No
+  ECO or trim has been run twice to its end, so the repeat target is open.
+- Clock insertion: the mean clk arrival at the port registers is 376.6 ps
+  at SS in r21b (r16: 433.2 ps; target 370 ps, missed by 6.6 ps), 293.6 ps
+  at TT and 246.6 ps at FF. The tree builder's delay buffers are gone and
+  the flow's balancing is 57.8 ps on a free flop and 40.1 ps on a gated one
+  (r16: 163 and 118 ps of padding in all), read by clock_insertion.tcl on
+  r21b's sign-off timing. The spread over the clk flops is 28.0 ps at SS
+  after the trim (target 30), and with the 5% derates the latest late and
+  the earliest early clk flop lie 83.2 ps apart (r16: 87.3 ps). The trunk
+  above the gates (283.4 ps for gated flops, 343.0 ps for free ones at SS)
+  is what remains; it was not shortened further. The clock power at the workload
+  is 8.64 mW (r16: 8.20 mW, target below that), so that target is missed:
+  the trim's 407 SLVT clock cells and the flow's balancing buffers were
+  not weighed against it. Three clk flop pins have 60.4 ps of slew at TT,
+  over the 60 ps limit (r16: 51.8 ps worst). They are among the 64 flops of
+  `u_input.gen_sample_slice[0]`, whose slice clock root is one BUFx16f.
+- Hold cells: 4,217 in r21b's final database by hold_classes.py (r16:
+  8,646; target 4,000, missed by 217): 2,080 on scan hops between clock
+  leaves (r16: 6,753), 1,385 on input ports, 610 at SRAM inputs (r16: 240)
+  and 57 flop to flop. The ECO added 367, 234 of them at the inputs of
+  `u_trial_queue.gen_macro[2]`'s SRAM, whose clock arrives late from its
+  gate driver's branch; its repair left some of those pins under the
+  margin (RSZ-0064), and the repair's own hold floor is not set by class.
+  Since 38d6c7d the ECO puts a delay cell in front of such a pin where its
+  setup has room; that step has run only on a copy of r21's routed
+  database (32 cells, 38 pins without setup room), not in a flow run.
+- One clock gate's test enable pin (`u_input.u_syndrome_context_gate`,
+  SE) has 0.3232 ns of slew at SS against 0.32 ns in r21b, after the ECO's
+  slew swap. Its net reaches 12 gate SE pins over 145 um from one BUFx24
+  and needs a repeater, which no stage added.
+- The Liberty models of release 1.1 are wrong on every output. Their
+  clock-to-output arcs read 10.7 to 16.8 ps late at SS and 5.9 to 11.5 ps
+  late at FF, because the model session had already timed the port drivers
+  at the SDC's 5 fF and OpenSTA kept that load through `write_timing_model`,
+  which counted it twice (runs/r22_models_drt1231.rst, section 1). Where
+  the port buffer stood far from its pin (`cr_valid`, 128 um), the missing
+  wire pulled the other way, down to 30.6 ps early. Since 18a47b6 the
+  models are written at no output load with the SPEF read again, and the
+  comparison reads each table at the load plus the pin's capacitance
+  (7e1590c). On r16's database every output group then agrees with the
+  database within 4.4 ps at SS and 4.1 ps at FF, except `cr_valid` at FF
+  (-6.0 ps), whose buffer the new flow places at its pin. On r21b, with
+  every port buffer at its pin (worst output wire 1.6 ps at SS), the
+  models agree with the database within 0.7 ps on every output group at
+  SS and FF (`handoff compare: 64 figures, 0 failed`). The models carry no derate and no clock uncertainty. The SRAM views are
   typical only, so paths through the SRAMs, the SRAM power and the IR drop
   are estimates, and the GDS holds no SRAM layout, because the kit has none.
 - The ECO's swap step reads slew with both corners loaded, which misses FF
   slews; its repair's 10% slew margin cleared them (worst 0.273 ns at FF in
   r16).
-- The ECO's retry after DRT-1231 has never run on the block: no DRT-1231
-  has come since r09.
+- DRT-1231 came on the block in r21's ECO route, on a scan enable pin the
+  repair had not touched. The retry of that time routed again in the same
+  session, which kept the failed step's partial wires, so 4,178 violations
+  stayed through 40 router steps and the step wrote its database all the
+  same (runs/r21_make_signoff.rst, section 3). The route step now lists the
+  pin's net and stops, and eco_loop.sh runs it again in a new session on
+  the unrouted database with that net's wires destroyed too; a route that
+  ends with violations fails the step (621accc). The mechanism ran on a
+  planted case in the platform's gcd example
+  (scripts/analysis/drt1231_retry.sh, runs/r22_models_drt1231.rst, section
+  2). In r21b it ran on the block: the first ECO pass's route
+  stopped on the same pin, listed net15534, and the second session routed
+  to 0 violations in three steps.
 - The design is above its planned size: 62,681 synthesized cells against
   about 48,000 at LANES 4, and 80,208 placed standard cells.
 - Three mutants survive that no test can reach (Maracayo-CKC Specification,
