@@ -32,7 +32,11 @@ The parent provides the clocks and resets below.
 Input             Requirement
 ================  ==============================================================
 ``clk``           1.0625 GHz (941 ps), the clock of the scheduler and of the
-                  controller partition on the south edge, 100 MHz in shift
+                  controller partition on the south edge, 100 MHz in shift.
+                  ``clk`` must never be slower than ``ring_clk`` (period at
+                  most 10 ns). With a slower ``clk``, the ring's request can
+                  reach the core before the core's end of the handshake has
+                  left reset, and the transfer then never completes.
 ``ring_clk``      100 MHz, which may be asynchronous to ``clk``, one clock for
                   all nodes of a ring
 ``rst_n``         asynchronous, active low, held low for at least 40 ns
@@ -43,9 +47,13 @@ Input             Requirement
 Both clocks must run while a reset is asserted and for at least 5 cycles after
 it is released, because the flops behind the reset synchronizers have a
 synchronous reset. ``rst_n`` also resets the ring's end of the handshakes,
-which runs on ``ring_clk``, so it must last 4 cycles of the slower clock. Either reset may be
-asserted alone, and Maracayo-CKC Interface, section 10, gives the outcome at
-the ports.
+which runs on ``ring_clk``, so it must last 4 cycles of ``ring_clk``. Either
+reset may be asserted alone, and Maracayo-CKC Interface, section 10, gives the
+outcome at the ports.
+
+Outside a reset, ``ring_clk`` may stop while no transfer or snapshot is in
+progress, and ``clk`` may stop at any time. A transfer or snapshot then waits
+for ``clk``.
 
 A core reset discards the lines inside the block without a response. The
 scheduler should stop sending reads when it asserts ``rst_n`` and retire the
@@ -210,9 +218,10 @@ notes GENERATION before each APPLY.
 The block has 17 scan chains. Chains 0 to 15 shift on ``clk`` and chain 16 on
 ``ring_clk``, through ``scan_in[16:0]`` and ``scan_out[16:0]``. In shift mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz, with 5 ns
-of the period for the tester on each side. ``test_mode`` opens the clock
-gates, holds the SRAMs idle and lets ``rst_n`` and ``ring_rst_n`` drive the
-internal resets directly.
+of the period for the tester on each side of the other ports. ``scan_en`` and
+``test_mode`` are constant in each mode and are not timed. ``test_mode`` opens
+the clock gates, holds the SRAMs idle and lets ``rst_n`` and ``ring_rst_n``
+drive the internal resets directly.
 
 The chains are stitched by location after placement, and their lengths are
 given below.

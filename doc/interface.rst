@@ -445,8 +445,11 @@ new. The outcomes are as follows.
      - take a new snapshot
    * - Core reset during a snapshot
      - counters cleared by the reset
-     - SNAP_BUSY falls without SNAP_DONE. The counter registers keep their
-       old values, or show the new, consistent counts when the core had
+     - SNAP_BUSY falls. SNAP_DONE is 1 when the handshake completed by the
+       second rising edge of ``ring_clk`` after ``rst_n`` fell, and the
+       counter registers then hold the copy taken before the reset.
+       Otherwise SNAP_DONE is 0, and the counter registers keep their old
+       values, or show the new, consistent counts when the core had
        answered.
      - take a new snapshot
 
@@ -497,7 +500,8 @@ the outcome is as follows.
    * - A threshold or ENABLE change and the flag
      - The flag uses the new value from the cycle after the load.
    * - An applied CLEAR and a count event in one cycle
-     - The counters are cleared and the event is not counted.
+     - The counters and the overflow bit are cleared. The event is not
+       counted and does not set the bit.
    * - A snapshot copy and a line entering the return buffer at the same
        edge or the edge before
      - The line is counted in the next snapshot.
@@ -529,5 +533,6 @@ In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 ``clk``, and ``scan_in[16]`` and ``scan_out[16]`` to the chain on
 ``ring_clk``. ``test_mode`` opens the clock gates, holds the SRAMs idle and
 lets ``rst_n`` and ``ring_rst_n`` drive the internal resets directly, and the
-tester controls the resets through these pins. Each port has 5 ns of the
-10 ns period each way in shift mode.
+tester controls the resets through these pins. Each other port has 5 ns of
+the 10 ns period each way in shift mode. ``scan_en`` and ``test_mode`` are
+constant in each mode and are not timed.

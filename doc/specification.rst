@@ -420,9 +420,11 @@ The output stage is a flip-flop queue of two lines whose head drives
 and any data already waiting at the macro outputs is certain to be taken in
 that cycle, which is when no data is waiting or the output stage's second
 entry is empty. The read data waits at the macro outputs until the output
-stage takes it, because the macros change ``rd_out`` only on a read. The read
-decision uses registers only, so ``cr_ready`` reaches the clock-gate enables
-of the output stage but never the macros.
+stage takes it, because the macros change ``rd_out`` only on a read. The
+output stage takes the waiting data in any cycle in which its second entry is
+empty or its head is taken. The read decision uses registers only, so
+``cr_ready`` reaches the clock-gate enables of the output stage but never the
+macros.
 
 A line waiting at the macro outputs counts as held by the FIFO. A completion
 that finds the FIFO holding 64 lines in this sense is dropped with an overflow
@@ -579,7 +581,10 @@ its traffic are untouched until another transfer is applied. The node takes
 frames again from the fourth ``ring_clk`` cycle after ``ring_rst_n`` rises.
 
 Because each reset also resets the other domain's end of each handshake, a
-reset of one domain neither loses nor invents a transfer. The core applies a
+reset of one domain neither loses nor invents a transfer. ``clk`` must never
+be slower than ``ring_clk`` (period at most 10 ns). With a slower ``clk``, the
+ring's request can reach the core before the core's end of the handshake has
+left reset, and the transfer then never completes. The core applies a
 transfer in one ``clk`` edge or not at all. After a reset of either domain the
 core ignores a request until it has seen the request low once, and the ring
 raises a new request only after it has seen the acknowledge low, so a request
@@ -645,7 +650,8 @@ ring's KEY0 and KEY1 registers. A refused transfer changes nothing, not even
 the counters when clear is set. An applied transfer loads the key, the hints,
 the threshold and ENABLE at one edge, toggles GENERATION, marks the core
 configured, and zeroes the counters and the overflow bit when clear is set.
-A count event in the cycle of that clear is lost. GENERATION toggles at every
+A count event in the cycle of that clear is not counted, and an overflow
+event in that cycle does not set the overflow bit. GENERATION toggles at every
 applied transfer, the fetch after a core reset included, and is seen only
 through a snapshot.
 
@@ -973,21 +979,23 @@ outputs carry 5 fF. Each output is driven straight from a flip-flop, and each
 input other than the clocks and resets ends at flip-flops within one cycle.
 The external delays and the time left inside the block are as follows.
 
-=======================  ======  ============  =================================
-Ports                    Dir     External      Left inside (ps)
-=======================  ======  ============  =================================
-``rd_*``                 in      376 ps        (941 - 376 - 28 - 30 - 30) / 1.05
-                                               = 454 to the input register
-``cr_ready``             in      470 ps        (941 - 470 - 28 - 30 - 45 - 112)
-                                               / 1.05 = 244 to the output
-                                               stage's gate enables
-``cr_*``                 out     376 ps        (941 - 376 - 28 - 30) / 1.05
-                                               - 80 = 403 from the output stage
-``queue_almost_full``    out     420 ps        (941 - 420 - 28 - 30) / 1.05
-                                               - 80 = 361 from its register
-``ring_*``               both    5 ns          5 ns of the 10 ns period
-all ports in ``shift``   both    5 ns          5 ns of the 10 ns period
-=======================  ======  ============  =================================
+========================  ======  ============  =================================
+Ports                     Dir     External      Left inside (ps)
+========================  ======  ============  =================================
+``rd_*``                  in      376 ps        (941 - 376 - 28 - 30 - 30) / 1.05
+                                                = 454 to the input register
+``cr_ready``              in      470 ps        (941 - 470 - 28 - 30 - 45 - 112)
+                                                / 1.05 = 244 to the output
+                                                stage's gate enables
+``cr_*``                  out     376 ps        (941 - 376 - 28 - 30) / 1.05
+                                                - 80 = 403 from the output stage
+``queue_almost_full``     out     420 ps        (941 - 420 - 28 - 30) / 1.05
+                                                - 80 = 361 from its register
+``ring_*``                both    5 ns          5 ns of the 10 ns period
+other ports in ``shift``  both    5 ns          5 ns of the 10 ns period
+========================  ======  ============  =================================
+
+``scan_en`` and ``test_mode`` are constant in each mode and are not timed.
 
 15.3 Cells and instances
 ------------------------
