@@ -880,9 +880,9 @@ Gate driver            BUFx12       Up to three nearby clock gates
 Flop driver            BUFx12       Leaf buffers (BUFx4) of up to 24 free flops
                                     within 20 um
 Gate                   ICGx1        One buffer beside the gate
-Gate buffer            BUFx12       Its flops (a BUFx16f for more than 32), or leaf
-                                    buffers of up to 32 flops within 20 um where
-                                    the flops spread further
+Gate buffer            BUFx12       Its flops, or leaf buffers (BUFx12) of up to
+                                    32 flops within 20 um where the flops number
+                                    more than 32 or spread further
 =====================  ===========  ===================================================
 
 The 16 regions hold equal shares of the flops, a gate counting for its

@@ -296,8 +296,10 @@ namespace eval clock_tree {
   lappend anchors {*}[lmap sink $flops { lrange $sink 1 2 }]
 
   # Each gate sits at its flops' centre and drives one buffer beside it,
-  # which drives the flops (a BUFx16f for more than 32), or leaf buffers of
-  # at most 32 flops within 20 um where the flops spread further.
+  # which drives the flops, or leaf buffers of at most 32 flops within 20 um
+  # where there are more or they spread further. A leaf net reaches its
+  # flops on M2 and M3, so its slew grows with its span and load, and one
+  # BUFx16f driving 64 flops reached the 60 ps clock slew limit at TT.
   set leaves 0
   set placed_gates {}
   foreach gate $gates {
@@ -307,7 +309,7 @@ namespace eval clock_tree {
     lassign [centre_of $flops_below] x y
     $inst setLocation $x $y
     lappend placed_gates [lreplace $gate 1 2 $x $y]
-    set groups [split_span $flops_below 64 20.0]
+    set groups [split_span $flops_below 32 20.0]
     set loads $flops_below
     if { [llength $groups] > 1 } {
       set loads {}
@@ -318,8 +320,7 @@ namespace eval clock_tree {
         incr leaves
       }
     }
-    set root_master [expr { [llength $loads] > 32 ? $trunk_master : $leaf_master }]
-    set root [add_buffer "[$net getName]_root" $root_master $loads [list $x $y]]
+    set root [add_buffer "[$net getName]_root" $leaf_master $loads [list $x $y]]
     [lindex $root 0] connect $net
   }
   set gates $placed_gates
