@@ -30,7 +30,8 @@ CHAINS      ?= 0
 # Cells float over the macro halos until they are legalized.
 LEGALIZED   ?= 0
 
-.PHONY: model-test model cases bench mutants lanes5 xcheck xcheck-fails early \
+.PHONY: model-test model cases bench mutants lanes5 xcheck xcheck-fails starvation-release \
+        starvation-release-fails early \
         floorplan-check floorplan-check-fails floorplan-check-chains floorplan-check-chains-fails coverage synth floorplan place route \
         final ci signoff signoff-run floorplan-check-final scan-shift scan-shift-fails slvt slvt-fails slices slices-fails picture unit-picture route-picture \
         handoff handoff-fails handoff-compare handoff-compare-fails
@@ -77,6 +78,15 @@ xcheck:
 xcheck-fails:
 	$(PYTHON) scripts/xcheck.py --work build/xcheck_fails \
 	  --patch tests/cases/xcheck_cr_valid_no_reset.patch --expect-fail
+
+starvation-release:
+	$(PYTHON) scripts/starvation_release.py --work build/starvation_release
+
+# The check must see the flag fall early when the starvation condition is
+# released at the first trial group of a line instead of its final one.
+starvation-release-fails:
+	$(PYTHON) scripts/starvation_release.py --work build/starvation_release_fails \
+	  --patch tests/cases/starvation_release_last_issued.patch --expect-fail
 
 # =============================================================================
 # Physical flow
@@ -163,12 +173,14 @@ endef
 # =============================================================================
 
 # Expected times on six threads from an empty build folder: model-test under
-# a minute, bench 1, mutants 4, coverage 2, lanes5 2, xcheck and xcheck-fails
-# under a minute together, flow-floorplan 8 (synthesis 6, floorplan 2), early
-# 3, the floorplan checks seconds: about 20 minutes. Flow stages are kept
-# while their inputs are unchanged.
+# a minute, bench 1, mutants 4, coverage 2, lanes5 2, xcheck, xcheck-fails,
+# starvation-release and starvation-release-fails under a minute together,
+# flow-floorplan 8 (synthesis 6, floorplan 2), early 3, the floorplan checks
+# seconds: about 20 minutes. Flow stages are kept while their inputs are
+# unchanged.
 CI_STEPS = model-test bench $(if $(filter 1,$(CI_MUTANTS)),mutants) coverage lanes5 \
-           xcheck xcheck-fails flow-floorplan early floorplan-check floorplan-check-fails
+           xcheck xcheck-fails starvation-release starvation-release-fails \
+           flow-floorplan early floorplan-check floorplan-check-fails
 
 ci:
 	$(call run-steps,$(CI_STEPS),ci)
@@ -181,15 +193,17 @@ ci:
 # at every corner, and the project's own checks, each with its bad input:
 # floorplan, outline and starting utilization (on the floorplan and on the
 # final database), scan chains on the stitched and the final database, the
-# LANES=5 bench, the four-state reset check, the scan shift simulation on the
-# final netlist, the slice-placement measure and the SLVT share after routing,
-# and last the hand-off views with the LEF check's bad input, and the models
-# against the database with the comparison's bad input (one clock-to-output
-# arc moved by 10 ps). The latency and throughput figures come from the bench
-# within signoff-run. Hours on ten threads.
+# LANES=5 bench, the four-state reset check, the starvation release check
+# (the flag held until a failing line's final trial group), the scan shift
+# simulation on the final netlist, the slice-placement measure and the SLVT
+# share after routing, and last the hand-off views with the LEF check's bad
+# input, and the models against the database with the comparison's bad input
+# (one clock-to-output arc moved by 10 ps). The latency and throughput
+# figures come from the bench within signoff-run. Hours on ten threads.
 SIGNOFF_STEPS = flow-all signoff-run floorplan-check floorplan-check-fails floorplan-check-final \
                 floorplan-check-chains floorplan-check-chains-fails lanes5 xcheck xcheck-fails \
-                scan-shift scan-shift-fails slices slices-fails slvt slvt-fails \
+                starvation-release starvation-release-fails scan-shift scan-shift-fails \
+                slices slices-fails slvt slvt-fails \
                 handoff handoff-fails handoff-compare handoff-compare-fails
 
 signoff:

@@ -484,7 +484,9 @@ Trial work is pending while any of the following holds:
 The starvation condition is set in the 32nd consecutive pending cycle without
 a trial group taken, so the flag is high from the next cycle. It then holds
 until the final group of the trial register's line has been taken or no trial
-work is pending, and the count starts again.
+work is pending, and the count starts again. It is cleared in the cycle in
+which that final group is taken, so the flag falls in the next cycle unless
+another condition holds it.
 
 The reset value of THRESHOLD is derived from the smaller of the two stores.
 While the flag is low, the occupancy is at most the threshold. A line at the
@@ -1261,3 +1263,67 @@ stuck at 1                       high as the core's handshake reset ends. Every 
                                  least the 40 ns minimum also resets the ring's handshake,
                                  which drops the request first.
 ===============================  ==========================================================
+
+
+17.5 Starvation release
+-----------------------
+
+The release of the starvation condition is checked at the ports by
+``tb/starvation_release_tb.sv``, an Icarus run of the RTL top level started by
+``scripts/starvation_release.py`` (``make starvation-release``, in CI and in
+``make signoff``). The script draws the lines with the reference model under
+the ring's reset key and hints. The bench enables the core and runs four
+scenarios with ``cr_ready`` held high. In each, failing lines travel in an
+unbroken stream of clean lines at one every two cycles. The scheduler decides
+each cycle on the flag of the cycle before, sends 0 or 10 more lines after it
+first sees the flag high and resumes when it sees the flag low. A failing line
+has either two failed data devices and is returned poisoned, or a failed
+device 8 and is corrected by hypothesis 8. Both take P = 9 passes, which are
+18 groups with 4 lanes. The scenarios are listed below.
+
+========  ===============================  ==================
+Scenario  Failing lines                    Lines after flag
+========  ===============================  ==================
+1         two devices                      0
+2         device 8                         10
+3         two devices                      10
+4         two devices, then device 8       10
+          three lines later
+========  ===============================  ==================
+
+In scenario 4 the second line is still queued when the first line's final
+group is taken, so only that group can release the condition. The count then
+starts again and, with the stream resumed, the flag rises 32 cycles after it
+fell.
+
+For each failing line, let r be the cycle in which the flag is to rise, s the
+cycle 0 of the last line of the unbroken run around r, and c the cycle in
+which the failing line is offered. r is cycle 46 of the first failing line, and
+32 cycles after the fall for a later one. The run holds the lanes up to cycle
+s + 4, and the failing line cannot take them earlier, because it waits in the
+queue or behind the line before. Passes do not interleave and the lanes take
+at most one group a cycle, so the final group is taken in cycle s + 4 + 2P or
+later. Its result reaches the compare register 9 edges after it is taken and
+the line is offered only after that, so the final group was taken by cycle
+c - 10. The bench checks the following for every failing line.
+
+==========================  ===================================================
+Item                        Expected
+==========================  ===================================================
+Flag before starvation      low from the start of the scenario, or from the
+                            fall for the line before, to cycle r - 1, and high
+                            in cycle r
+Flag over the passes        high in every cycle from r to s + 4 + 2P
+Flag after the passes       low by cycle c - 9, and after the last failing
+                            line low from its fall to the end of the scenario
+Stream lines                offered in cycle 14 with the model's status,
+                            device and data
+Failing line                offered once, in cycle s + 14 + 2P or later, with
+                            the model's status, device and data
+==========================  ===================================================
+
+On the RTL the flag falls in cycle s + 23, the first cycle that the rule
+allows, and the failing line is offered in cycle s + 33. The check must fail
+on ``tests/cases/starvation_release_last_issued.patch``, which releases the
+condition at any trial group that the lanes take
+(``make starvation-release-fails``).

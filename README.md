@@ -220,14 +220,16 @@ The test command, which CI runs, is
     make ci
 
 It runs the model tests, the sign-off checks lock, design, bench, coverage
-and mutants, the testbench at LANES 5, the four-state reset check, the flow
+and mutants, the testbench at LANES 5, the four-state reset check, the
+starvation release check (Maracayo-CKC Specification, section 17.5), the flow
 through the floorplan, the early sign-off run on the floorplan database and
 the floorplan check, each check of the project's own also on a bad input.
 It took 9 minutes 16 seconds from a clean clone of 203ab61 with an empty
 build folder and an empty HOME, most of it in synthesis and the mutants. Other targets: `make model` (Murphi models, outside CI),
 `make synth`, `make floorplan`, `make place`, `make route`, `make final`,
 `make picture`, `make unit-picture`, `make route-picture`, `make handoff`,
-`make handoff-compare`, `make xcheck`, `make scan-shift`, `make slvt`,
+`make handoff-compare`, `make xcheck`, `make starvation-release`,
+`make scan-shift`, `make slvt`,
 `make slices`, `make flow-skew`, and `make signoff THREADS=8`, which
 rebuilds the block from an empty build folder to GDS (flow stages on six to
 twelve threads, with the timing ECO on the routed database, `make flow-eco`,
