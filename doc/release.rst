@@ -23,9 +23,9 @@ of the sign-off command on the same build gave the second.
    SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The release run's report marks the run as a release (``"release": true``,
-nothing left unrun). Nothing was open: signoff/pending is empty. The block
-is signed off at its limits, and it meets the project's own targets,
-including the clock spread at SS (27.8 ps against 30 ps).
+nothing left unrun). Nothing was open: signoff/pending of f13d1f1 is
+empty. The block is signed off at its limits, and it meets the project's
+own targets, including the clock spread at SS (27.8 ps against 30 ps).
 
 Release 1.0 was run r14 (commit 7466464). It signed off the same way but
 missed the clock spread target (46.7 ps at SS), because its spread trim

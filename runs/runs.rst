@@ -44,6 +44,7 @@ r19    dc9c52a    global route [22]_   +1.2      0.0       +10.0   0         n/a
 r20    3cf6d67    ECO [23]_            +2.1      0.0       +2.8    n/a       0      n/a            n/a
 r21    bf72ebc    ECO [24]_            -0.1      -0.0001   -1.1    0         4,178  n/a            n/a
 r21b   6ffea29    sign-off [25]_       +8.9      0.0       +6.7    0         0      74,493         11,785
+r23    f27f3bc    sign-off [26]_       +17.6     0.0       +7.7    0         0      74,489         11,788
 =====  =========  ===================  ========  ========  ======  ========  =====  =============  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -138,6 +139,10 @@ r21b   6ffea29    sign-off [25]_       +8.9      0.0       +6.7    0         0  
    THREADS=8``) with the ECO of 6ffea29, then the sign-off run alone:
    SIGNOFF FAIL on clock slew at TT (60.4 ps), one data slew (0.3232 ns)
    and the record. Not a clean ``make signoff``.
+.. [26] ``make signoff THREADS=8`` in a clean clone with an empty build
+   folder, with leaves of at most 32 flops under each clock gate: SIGNOFF
+   FAIL on the test enable slew of cloned clock gates (0.3368 ns at FF) and
+   the record, which then took r23's figures.
 
 2 Records
 =========
@@ -189,3 +194,6 @@ r21b   6ffea29    sign-off [25]_       +8.9      0.0       +6.7    0         0  
   and the build continued from routing (r21b) through sign-off.
 * ``r22_models_drt1231.rst``: the output load counted twice in the hand-off
   models, and the ECO's DRT-1231 retry on a planted case.
+* ``r23_make_signoff.rst``: ``make signoff`` with leaves of at most 32 flops
+  under each clock gate, which took the clock slew at TT to 45.1 ps, and
+  the test enable slew of the cloned gates.
