@@ -35,11 +35,15 @@ export ADDITIONAL_LIBS = $(foreach ram,$(FAKERAMS),$(LIB_DIR)/$(ram).lib)
 # Corners and parasitics
 # -----------------------------------------------------------------------------
 
-# Synthesis maps at SS. The fakeram views are typical only and serve both corners.
+# Synthesis maps at SS. The fakeram views are typical only and serve every
+# corner. The stages up to routing repair at SS and FF; the timing ECO and
+# the clock trim, which judge the routed wires, load TT as well, so that they
+# see each corner that sign-off checks (flow.mk).
 export CORNER                = WC
 export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # LVT first, so flops and clock buffers are LVT; SLVT is allowed for speed.
 export ASAP7_USE_VT          = LVT SLVT

@@ -36,7 +36,7 @@ FLOW_ORFS_LATE  = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $(FL
 
 # Arguments that each stage's hash covers
 $(foreach stage,synth floorplan place-gp place scan,$(eval FLOW_ARGS_$(stage) = $$(FLOW_ORFS_ARGS)))
-$(foreach stage,cts grt route trim finish,$(eval FLOW_ARGS_$(stage) = $$(FLOW_LATE_ARGS)))
+$(foreach stage,cts grt route finish,$(eval FLOW_ARGS_$(stage) = $$(FLOW_LATE_ARGS)))
 
 FLOW_SOURCES   := $(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -60,8 +60,9 @@ FLOW_SCAN_INPUTS    = $(FLOW_STAMPS)/place flow/scripts/scan_stitch.tcl \
 FLOW_CTS_INPUTS     = $(FLOW_STAMPS)/scan flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 FLOW_GRT_INPUTS     = $(FLOW_STAMPS)/cts flow/scripts/pre_grt.tcl
 FLOW_ROUTE_INPUTS   = $(FLOW_STAMPS)/grt flow/scripts/route_chunk.tcl flow/scripts/route_chunks.sh
-FLOW_ECO_INPUTS     = $(FLOW_STAMPS)/route flow/scripts/eco.tcl flow/scripts/eco_loop.sh
-FLOW_TRIM_INPUTS    = $(FLOW_STAMPS)/eco flow/scripts/clock_trim.tcl
+FLOW_ECO_INPUTS     = $(FLOW_STAMPS)/route flow/scripts/eco.tcl flow/scripts/eco_loop.sh \
+                      flow/scripts/corners.tcl
+FLOW_TRIM_INPUTS    = $(FLOW_STAMPS)/eco flow/scripts/clock_trim.tcl flow/scripts/corners.tcl
 FLOW_FINISH_INPUTS  = $(FLOW_STAMPS)/trim
 
 # -----------------------------------------------------------------------------
@@ -170,15 +171,20 @@ flow-route: flow-grt
 	    $(FLOW_ROUTE_MINUTES) $(FLOW_ROUTE_MAX_STEPS) $(FLOW_ORFS_ROUTE) && \
 	  $(FLOW_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# The stages on the routed database load the three corners that sign-off
+# checks, where the stages before them repair at SS and FF (config.mk).
+FLOW_ROUTED_CORNERS = CORNERS='slow typical fast'
+
 # The timing ECO reads a copy of the routed database, 5_4_routed.odb, taken
 # whenever the route stage has a new result. eco_loop.sh judges it on its
-# extraction and, when setup, hold or slew misses, runs passes of SLVT swaps
-# (exact, no wire moves) and of repair with a reroute, until it is clean,
-# a pass gains nothing or FLOW_ECO_PASSES have run. Its result replaces
+# extraction and, when setup, hold, slew, capacitance or fanout misses at
+# any corner, runs passes of SLVT swaps (exact, no wire moves) and of repair
+# with a reroute, until it is clean, a pass gains nothing with no
+# electrical miss left, or FLOW_ECO_PASSES have run. Its result replaces
 # 5_route.odb for the finishing stage.
-FLOW_ECO_RUN    = $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+FLOW_ECO_RUN    = $(FLOW_ORFS_LATE) $(FLOW_ROUTED_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 FLOW_ECO_PASSES = 3
-FLOW_ARGS_eco   = $(FLOW_LATE_ARGS) ECO_PASSES=$(FLOW_ECO_PASSES)
+FLOW_ARGS_eco   = $(FLOW_LATE_ARGS) $(FLOW_ROUTED_CORNERS) ECO_PASSES=$(FLOW_ECO_PASSES)
 
 flow-eco: flow-route
 	@cmp -s $(FLOW_STAMPS)/route $(FLOW_STAMPS)/route.eco_base 2>/dev/null || { \
@@ -196,7 +202,8 @@ flow-eco: flow-route
 # database (clock_trim.tcl): the plan step extracts and chooses the swaps,
 # the apply step makes them on a database read afresh. Its result replaces
 # 5_route.odb for the finishing stage.
-FLOW_TRIM_RUN = $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl
+FLOW_TRIM_RUN   = $(FLOW_ORFS_LATE) $(FLOW_ROUTED_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_trim.tcl
+FLOW_ARGS_trim  = $(FLOW_LATE_ARGS) $(FLOW_ROUTED_CORNERS)
 
 flow-trim: flow-eco
 	$(call flow-stage,trim,$(FLOW_TRIM_INPUTS),$(FLOW_RESULTS)/5_6_trim.odb,end of file,\

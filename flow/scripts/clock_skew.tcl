@@ -11,11 +11,12 @@
 # Slow figures are the late arrival at SS, fast ones the early arrival at FF.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] corners.tcl]
 load_design $::env(SKEW_DB) $::env(SKEW_SDC)
 if { [env_var_equals SKEW_PARASITICS global] } {
   estimate_parasitics -global_routing
 } elseif { [info exists ::env(SKEW_SPEF)] } {
-  read_spef $::env(SKEW_SPEF)
+  corners::read_spef_each $::env(SKEW_SPEF)
 } else {
   estimate_parasitics -placement
 }

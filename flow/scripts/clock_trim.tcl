@@ -30,10 +30,11 @@
 #          database in memory, so the plan step writes no database.
 #
 # Slacks and arrivals are in the libraries' unit (ps). Arrivals are the late
-# rising arrival at the clk flops' clock pins, over both corners (SS binds),
+# rising arrival at the clk flops' clock pins, over the loaded corners (SS binds),
 # as in post_cts.tcl and clock_skew.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] corners.tcl]
 
 set step   $::env(TRIM_STEP)
 set window 28.0
@@ -275,14 +276,17 @@ switch $step {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_6_trim.spef
-    read_spef $::env(RESULTS_DIR)/5_6_trim.spef
+    corners::read_spef_each $::env(RESULTS_DIR)/5_6_trim.spef
 
     set groups [trim::measure]
     trim::report "clk before the trim" $groups
     set setup_floor [expr { min([sta::worst_slack -max], $floor_margin) }]
     set hold_floor  [expr { min([sta::worst_slack -min], $floor_margin) }]
+    # No round may add a pin over its slew, capacitance or fanout limit.
+    set electrical_floor [llength [corners::electrical_violations]]
     set low [lindex [trim::arrivals $groups] 0]
     set high [expr { $low + $window }]
+    utl::info FLW 940 "Trim: $electrical_floor pins over their slew, capacitance or fanout limit before the trim"
     utl::info FLW 992 [format "Trim window %.1f to %.1f ps; floors: setup %.1f ps, hold %.1f ps" \
       $low $high $setup_floor $hold_floor]
 
@@ -338,14 +342,15 @@ switch $step {
           $round $undone $setup $hold]
       }
       # 0.1 ps for the rounding of the timer's figures
-      if { $setup < $setup_floor - 0.1 || $hold < $hold_floor - 0.1 } {
+      set electrical [llength [corners::electrical_violations]]
+      if { $setup < $setup_floor - 0.1 || $hold < $hold_floor - 0.1 || $electrical > $electrical_floor } {
         foreach entry $made {
           lassign $entry inst master
           $inst swapMaster $master
         }
         set groups [trim::measure]
-        utl::info FLW 993 [format "Trim round %d undone: its %d swaps left setup %.1f ps, hold %.1f ps" \
-          $round [llength $made] $setup $hold]
+        utl::info FLW 993 [format "Trim round %d undone: its %d swaps left setup %.1f ps, hold %.1f ps, %d pins over an electrical limit" \
+          $round [llength $made] $setup $hold $electrical]
         break
       }
       foreach entry $made {

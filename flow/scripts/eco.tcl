@@ -8,14 +8,17 @@
 #
 #   judge   reads the routed database (5_4_routed.odb, a copy of the route
 #           stage's result), renames the nets that share a cell's name and
-#           writes it as 5_5_eco.odb. It then extracts it, times both
-#           corners and writes 5_4_eco.decision: "keep" when setup and
-#           hold are at or above their triggers and the route left no
-#           violations (route_chunks.state names its last chunk), or when
-#           it left more than ECO_ROUTE_LIMIT, else "repair". The
-#           extraction is kept as 5_4_routed.spef.
+#           writes it as 5_5_eco.odb. It then extracts it, times the
+#           corners that CORNERS names (sign-off's three, from flow.mk),
+#           and writes 5_4_eco.decision: "keep" when setup and hold are at
+#           or above their triggers, no pin is over its slew, capacitance
+#           or fanout limit and the route left no violations
+#           (route_chunks.state names its last chunk), or when it left
+#           more than ECO_ROUTE_LIMIT, else "repair". The extraction is
+#           kept as 5_4_routed.spef.
 #   vt      swaps LVT cells on the setup paths under the margin, and the LVT
-#           drivers of nets over their slew limit, to their SLVT twins, on
+#           drivers of nets over their slew, capacitance or fanout limit,
+#           to their SLVT twins, on
 #           the current extraction. No wire moves, so the timing it reports
 #           is the extraction's. It writes 5_4_eco.decision again.
 #   repair  removes the fill, runs the flow's global route again (the
@@ -35,12 +38,16 @@
 #           on DRT-1231 it lists the pin's net and stops, for eco_loop.sh
 #           to run it again.
 #   report  extracts the current database, writes 5_5_eco.spef and
-#           5_4_eco.figures.
+#           5_4_eco.figures (setup, hold and the count of pins over an
+#           electrical limit), and names each such pin in a warning.
+#
+# Every step reads the extraction once for each corner (corners.tcl).
 #
 # Extraction drops the router's patches from the database in memory, so no
 # step writes a database after extracting it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] corners.tcl]
 
 # Slacks in the libraries' unit (ps). A repair runs when setup or hold is
 # under its trigger of 1 ps. This extraction is sign-off's to the byte (r10),
@@ -63,7 +70,7 @@ proc extract { spef } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  corners::read_spef_each $spef
 }
 
 # Worst slacks over both corners (ps), logged with the setup TNS and with
@@ -444,24 +451,13 @@ proc undo_on_hold_paths { floor round_name } {
   return [dict size $names]
 }
 
-# Pins over their slew limit at any corner, from the timer's report
-proc slew_violations { } {
-  with_output_to_variable text { report_check_types -max_slew -violators }
-  set pins {}
-  foreach line [split $text "\n"] {
-    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line all pin] } {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-# The LVT driver of each net with a pin over its slew limit becomes its
-# SLVT twin, which drives harder from the same footprint
+# The LVT driver of each net with a pin over its slew, capacitance or
+# fanout limit becomes its SLVT twin, which drives harder from the same
+# footprint
 proc swap_slew_drivers { made_name } {
   upvar $made_name made
   set count 0
-  foreach name [slew_violations] {
+  foreach name [corners::electrical_violations] {
     set pin [get_pins -quiet $name]
     if { $pin eq {} } {
       continue
@@ -508,10 +504,15 @@ switch -- $step {
     # a route with many violations left works over all of them again. A few
     # are repaired by routing their nets again.
     set left [eco::route_violations]
+    # Slew, capacitance and fanout are judged on the routed wires at every
+    # corner, since the tree stage and global route repair them on
+    # estimates only (r23: 16 test enable pins over 0.32 ns at FF).
+    set electrical [llength [corners::electrical_violations]]
+    utl::info FLW 930 "ECO routed: $electrical pins over their slew, capacitance or fanout limit"
     if { $left > $route_limit } {
       set decision keep
       utl::warn FLW 979 "ECO: repair skipped, the route left $left violations"
-    } elseif { $left > 0 || $setup < $setup_trigger || $hold < $hold_trigger } {
+    } elseif { $left > 0 || $setup < $setup_trigger || $hold < $hold_trigger || $electrical > 0 } {
       set decision repair
     } else {
       set decision keep
@@ -549,7 +550,7 @@ switch -- $step {
     # Repair reads the last extraction of this database, since on r08 the
     # routed clock arrivals put setup 65 ps below the global-route estimate.
     # Nets that repair changes are estimated from the global route again.
-    read_spef $::env(RESULTS_DIR)/5_5_eco.spef
+    corners::read_spef_each $::env(RESULTS_DIR)/5_5_eco.spef
 
     # Routed wires of repaired nets come out longer than their global-route
     # estimate (r10 left 3 pins over 0.32 ns at SS), so slew and capacitance
@@ -675,15 +676,19 @@ switch -- $step {
     set_propagated_clock [all_clocks]
     eco::extract $::env(RESULTS_DIR)/5_5_eco.spef
     lassign [eco::figures extracted] setup hold
-    eco::write_lines 5_4_eco.figures [list $setup $hold]
+    set electrical [corners::electrical_violations]
+    eco::write_lines 5_4_eco.figures [list $setup $hold [llength $electrical]]
     if { $setup < $setup_trigger || $hold < $hold_trigger } {
       utl::warn FLW 973 "ECO: setup or hold is under its trigger on the extraction"
+    }
+    foreach pin $electrical {
+      utl::warn FLW 939 "ECO: $pin is over its slew, capacitance or fanout limit on the extraction"
     }
   }
   vt {
     load_design 5_5_eco.odb 5_5_eco.sdc
     set_propagated_clock [all_clocks]
-    read_spef $::env(RESULTS_DIR)/5_5_eco.spef
+    corners::read_spef_each $::env(RESULTS_DIR)/5_5_eco.spef
     lassign [eco::figures "before swaps"] setup hold
     set hold_floor [expr { min($hold, $hold_trigger) }]
 
@@ -744,8 +749,8 @@ switch -- $step {
     }
 
     set slew_swaps [eco::swap_slew_drivers made]
-    set slew_left [llength [eco::slew_violations]]
-    utl::info FLW 957 "ECO swaps: [dict size $made] cells, $slew_swaps of them slew drivers; $slew_left pins over their slew limit"
+    set slew_left [llength [corners::electrical_violations]]
+    utl::info FLW 957 "ECO swaps: [dict size $made] cells, $slew_swaps of them slew drivers; $slew_left pins over their slew, capacitance or fanout limit"
     lassign [eco::figures "after swaps"] setup hold
 
     set lines {}
@@ -757,7 +762,7 @@ switch -- $step {
     write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc
     set decision [expr { $setup < $setup_trigger || $hold < $hold_trigger || $slew_left > 0 ? "repair" : "keep" }]
     eco::write_lines 5_4_eco.decision [list $decision]
-    eco::write_lines 5_4_eco.figures [list $setup $hold]
+    eco::write_lines 5_4_eco.figures [list $setup $hold $slew_left]
     utl::info FLW 958 [format "ECO decision after swaps: %s" $decision]
   }
   default {

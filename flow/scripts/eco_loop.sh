@@ -74,11 +74,14 @@ for pass in $(seq 1 "$passes"); do
   step vt "5_4_eco_vt_$pass" "$@"
   setup=$(figure 5_4_eco.figures 1)
   hold=$(figure 5_4_eco.figures 2)
-  log "pass $pass, swaps: setup $setup ps, hold $hold ps, $(cat "$results/5_4_eco.decision")"
+  electrical=$(figure 5_4_eco.figures 3)
+  log "pass $pass, swaps: setup $setup ps, hold $hold ps, $electrical pins over an electrical limit, $(cat "$results/5_4_eco.decision")"
   if [ "$(cat "$results/5_4_eco.decision")" != repair ]; then
     break
   fi
-  if awk -v now="$setup" -v best="$best" 'BEGIN { exit !(now <= best + 0.5) }'; then
+  # A pass that gains no setup stops the passes, unless a pin is still over
+  # an electrical limit, which only a repair mends.
+  if [ "$electrical" = 0 ] && awk -v now="$setup" -v best="$best" 'BEGIN { exit !(now <= best + 0.5) }'; then
     log "pass $pass: no gain over the last pass ($best ps), stopped"
     break
   fi
@@ -99,12 +102,13 @@ for pass in $(seq 1 "$passes"); do
   step report "5_4_eco_report_$pass" "$@"
   setup=$(figure 5_4_eco.figures 1)
   hold=$(figure 5_4_eco.figures 2)
+  electrical=$(figure 5_4_eco.figures 3)
   gap=$(awk -v e="$estimate" -v s="$setup" 'BEGIN { g = e - s; printf "%.1f", (g > 0 ? g : 0) }')
-  log "pass $pass, repair at margin $margin ps: estimate $estimate ps, extracted setup $setup ps, hold $hold ps, gap $gap ps"
+  log "pass $pass, repair at margin $margin ps: estimate $estimate ps, extracted setup $setup ps, hold $hold ps, $electrical pins over an electrical limit, gap $gap ps"
   margin=$(awk -v g="$gap" 'BEGIN { m = 3 + g; printf "%.1f", (m > 40 ? 40 : m) }')
 done
 
 # Final figures
 extra=()
 step report 5_4_eco_report "$@"
-log "final: setup $(figure 5_4_eco.figures 1) ps, hold $(figure 5_4_eco.figures 2) ps"
+log "final: setup $(figure 5_4_eco.figures 1) ps, hold $(figure 5_4_eco.figures 2) ps, $(figure 5_4_eco.figures 3) pins over an electrical limit"

@@ -12,11 +12,12 @@
 # the root's own share (printed as "less root").
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. .. flow scripts corners.tcl]
 load_design $::env(SKEW_DB) $::env(SKEW_SDC)
 if { [env_var_equals SKEW_PARASITICS global] } {
   estimate_parasitics -global_routing
 } elseif { [info exists ::env(SKEW_SPEF)] } {
-  read_spef $::env(SKEW_SPEF)
+  corners::read_spef_each $::env(SKEW_SPEF)
 } else {
   estimate_parasitics -placement
 }

@@ -9,6 +9,7 @@
 # estimates read the routed step's path list (routed_paths.tsv) from it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. .. flow scripts corners.tcl]
 
 set step $::env(CORRELATION_STEP)
 set out  $::env(CORRELATION_OUT)
@@ -165,7 +166,7 @@ if { $step eq "routed" } {
   load_design 5_4_routed.odb 5_4_routed.sdc
   set_propagated_clock [all_clocks]
   rename_clashing_nets
-  read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+  corners::read_spef_each $::env(RESULTS_DIR)/5_4_routed.spef
   utl::info FLW 990 [format "routed: worst setup at slow %.1f ps" [sta::worst_slack -max -scene slow]]
 
   # Net kinds and routed lengths, kept from an earlier run

@@ -6,11 +6,12 @@
 suppress_message STA 1212
 suppress_message STA 1140
 source [file dirname [info script]]/load_corners.tcl
+source [file join [file dirname [info script]] .. .. flow scripts corners.tcl]
 read_db $::env(ANALYSIS_DB)
 
 set ::clock_tree_built 1
 read_sdc /work/main/flow/constraints/maracayo_ckc_func.sdc
-read_spef $::env(ANALYSIS_SPEF)
+corners::read_spef_each $::env(ANALYSIS_SPEF)
 
 set out [open $::env(ANALYSIS_OUT) w]
 
