@@ -391,6 +391,89 @@ proc swap_hold_paths { floor setup_room made_name } {
   return [llength $chosen]
 }
 
+# =============================================================================
+# Load splits
+# =============================================================================
+
+# Centre of a pin's cell in microns
+proc pin_point { pin } {
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+               [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
+# Splits points ({name x y}, sorted by name) at the median of their wider
+# side until no group holds more than size; returns the groups
+proc bisect { points size } {
+  if { [llength $points] <= $size } {
+    return [list $points]
+  }
+  set xs [lsort -real [lmap p $points { lindex $p 1 }]]
+  set ys [lsort -real [lmap p $points { lindex $p 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -real -index $axis [lsort -index 0 $points]]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [bisect [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+                 [bisect [lrange $sorted $half end] $size]]
+}
+
+# Each net with a pin over its slew, capacitance or fanout limit on the
+# routed extraction and more than size loads has its loads split by place
+# into groups of at most size, each behind a buffer of its own at the
+# group's centre. repair_design alone judges a net's new wires on the
+# global route's estimate: on r24's first ECO pass it gave the test enable
+# net of the cloned clock gates (75 gate SE pins on M2 and M3 within 60 by
+# 40 um) a new driver instead of splitting it, and the routed net reached
+# 0.388 ns at FF. Returns the number of buffers inserted.
+proc split_loads { pins size cell } {
+  set nets [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if { $pin eq {} } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne {} } {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set inserted 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach net_name [lsort [dict keys $nets]] {
+    set net [get_nets $net_name]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if { [llength $loads] <= $size } {
+      continue
+    }
+    set points {}
+    foreach load $loads {
+      lappend points [list [get_full_name $load] {*}[pin_point $load]]
+    }
+    set groups [bisect [lsort -index 0 $points] $size]
+    foreach group $groups {
+      set names [lmap p $group { lindex $p 0 }]
+      set x [expr { [tcl::mathop::+ {*}[lmap p $group { lindex $p 1 }]] / [llength $group] }]
+      set y [expr { [tcl::mathop::+ {*}[lmap p $group { lindex $p 2 }]] / [llength $group] }]
+      # insert_buffer numbers the names it is given. With -location it
+      # stopped with signal 8 in the legalizer after remove_fillers (r24),
+      # so the buffer is moved to the group's centre afterwards, and the
+      # detailed placement legalizes it with the other new cells.
+      insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $names] \
+        -buffer_name eco_split -net_name eco_split_net
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $names 0]]] \
+                    -filter "direction == output"]
+      set buffer [sta::sta_to_db_inst [$driver instance]]
+      $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+      $buffer setPlacementStatus PLACED
+      incr inserted
+    }
+    utl::info FLW 950 [format "ECO split: %s, %d loads in %d groups of at most %d" \
+      $net_name [llength $loads] [llength $groups] $size]
+  }
+  return $inserted
+}
+
 # repair_timing -hold can leave a few endpoints under its margin (RSZ-0064;
 # on r21 an SRAM data input at -4.1 ps at FF, with 139 ps of setup to
 # spare). Each such endpoint gets a delay cell in front of its pin, where
@@ -551,6 +634,10 @@ switch -- $step {
     # routed clock arrivals put setup 65 ps below the global-route estimate.
     # Nets that repair changes are estimated from the global route again.
     corners::read_spef_each $::env(RESULTS_DIR)/5_5_eco.spef
+
+    # A net over an electrical limit on the routed wires with many loads
+    # gets its loads split by place first (split_loads).
+    eco::split_loads [corners::electrical_violations] 16 BUFx4_ASAP7_75t_L
 
     # Routed wires of repaired nets come out longer than their global-route
     # estimate (r10 left 3 pins over 0.32 ns at SS), so slew and capacitance
