@@ -455,10 +455,9 @@ proc split_loads { pins size cell } {
       set names [lmap p $group { lindex $p 0 }]
       set x [expr { [tcl::mathop::+ {*}[lmap p $group { lindex $p 1 }]] / [llength $group] }]
       set y [expr { [tcl::mathop::+ {*}[lmap p $group { lindex $p 2 }]] / [llength $group] }]
-      # insert_buffer numbers the names it is given. With -location it
-      # stopped with signal 8 in the legalizer after remove_fillers (r24),
-      # so the buffer is moved to the group's centre afterwards, and the
-      # detailed placement legalizes it with the other new cells.
+      # insert_buffer numbers the names it is given. The buffer is moved to
+      # the group's centre after it is inserted, and the detailed placement
+      # legalizes it with the other new cells.
       insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $names] \
         -buffer_name eco_split -net_name eco_split_net
       set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $names 0]]] \
@@ -635,14 +634,19 @@ switch -- $step {
     # Nets that repair changes are estimated from the global route again.
     corners::read_spef_each $::env(RESULTS_DIR)/5_5_eco.spef
 
-    # A net over an electrical limit on the routed wires with many loads
-    # gets its loads split by place first (split_loads).
-    eco::split_loads [corners::electrical_violations] 16 BUFx4_ASAP7_75t_L
-
     # Routed wires of repaired nets come out longer than their global-route
     # estimate (r10 left 3 pins over 0.32 ns at SS), so slew and capacitance
-    # are repaired 10% inside their limits.
+    # are repaired 10% inside their limits. A net over an electrical limit
+    # on the routed wires with many loads then has its loads split by place
+    # (split_loads), and repair_design runs again on the nets that made. The
+    # split follows the first repair_design because insert_buffer stopped
+    # with signal 8 in the legalizer when it came before any repair in the
+    # session (r24b).
+    set over [corners::electrical_violations]
     repair_design -slew_margin 10 -cap_margin 10
+    if { [eco::split_loads $over 16 BUFx4_ASAP7_75t_L] > 0 } {
+      repair_design -slew_margin 10 -cap_margin 10
+    }
     # Removing a buffer deletes a net whose wires the router's pin access
     # still holds: on r08 the setup repair stopped there with signal 11.
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
