@@ -400,7 +400,8 @@ The release (run r16) carries the open items below, each with its figure.
   insertion was not lowered.
 - The ECO's swap step reads slew with both corners loaded, which misses FF
   slews; its repair's 10% slew margin cleared them in r16 (worst 0.273 ns
-  at FF).
+  at FF). The flow after the release reads the extraction once for each
+  corner and loads TT as well in the ECO and the trim.
 - The ECO's retry after DRT-1231 has never run on the block: no DRT-1231
   has come since r09.
 - The design is above its planned size: 62,681 synthesized cells against

@@ -45,6 +45,8 @@ r20    3cf6d67    ECO [23]_            +2.1      0.0       +2.8    n/a       0  
 r21    bf72ebc    ECO [24]_            -0.1      -0.0001   -1.1    0         4,178  n/a            n/a
 r21b   6ffea29    sign-off [25]_       +8.9      0.0       +6.7    0         0      74,493         11,785
 r23    f27f3bc    sign-off [26]_       +17.6     0.0       +7.7    0         0      74,489         11,788
+r24    e8fd8f5    ECO [27]_            -13.2     -0.0235   +2.5    0         0      n/a            n/a
+r24b   1467b0c    ECO [28]_            -5.4      -0.0054   +2.5    n/a       0      n/a            n/a
 =====  =========  ===================  ========  ========  ======  ========  =====  =============  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -143,6 +145,14 @@ r23    f27f3bc    sign-off [26]_       +17.6     0.0       +7.7    0         0  
    folder, with leaves of at most 32 flops under each clock gate: SIGNOFF
    FAIL on the test enable slew of cloned clock gates (0.3368 ns at FF) and
    the record, which then took r23's figures.
+.. [27] ``make signoff THREADS=8`` in a clean clone with an empty build
+   folder, with the ECO reading each corner's extraction at SS, TT and FF
+   and repairing electrical misses; figures from the ECO's extraction after
+   its first pass, which left 30 test enable pins over the slew limit
+   (0.3889 ns at FF). Stopped in the second pass.
+.. [28] The ECO's repair and route steps of 1467b0c, with the load split,
+   run once on r24's database after its first pass; figures from the
+   ECO's extraction after that route. Not a clean ``make signoff``.
 
 2 Records
 =========
@@ -197,3 +207,6 @@ r23    f27f3bc    sign-off [26]_       +17.6     0.0       +7.7    0         0  
 * ``r23_make_signoff.rst``: ``make signoff`` with leaves of at most 32 flops
   under each clock gate, which took the clock slew at TT to 45.1 ps, and
   the test enable slew of the cloned gates.
+* ``r24_make_signoff.rst``: the ECO's view of the fast corner with one
+  extraction read, TT and electrical misses in the ECO, and the load split
+  of a net over the slew limit on its routed wires.

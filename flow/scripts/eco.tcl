@@ -23,7 +23,10 @@
 #           is the extraction's. It writes 5_4_eco.decision again.
 #   repair  removes the fill, runs the flow's global route again (the
 #           resizer needs the router's state, which a database read from
-#           disk lacks), repairs slew and capacitance, setup to the margin
+#           disk lacks), repairs slew and capacitance, splits by place the
+#           loads of each net of more than 16 loads that is over an
+#           electrical limit on the routed extraction, repairs slew and
+#           capacitance again where it split, repairs setup to the margin
 #           and hold to 10 ps on the current extraction, legalizes the new
 #           and resized cells with every other cell locked, removes the
 #           wires of each net whose pins changed or moved and puts back

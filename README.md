@@ -36,7 +36,10 @@ script with cloned clock gates and the scan chains are walked by clock leaf
 (r18 and r19, Maracayo-CKC Specification, section 13.6), the ECO reroutes
 only the nets it changed (r20) and routes again in a new session after
 DRT-1231 (r21), the hand-off models are written at no output load (r22),
-and each clock gate's flops hang on leaf buffers of at most 32 (r23). Run
+each clock gate's flops hang on leaf buffers of at most 32 (r23), and the
+ECO and the trim time SS, TT and FF each on its own extraction, and the
+ECO repairs slew, capacitance and fanout on the routed wires, splitting
+a net's loads where needed (r24). Run
 r23, one `make signoff THREADS=8` in a clean clone of f27f3bc with an empty
 build folder, ran from the RTL to GDS, through the ECO's DRT-1231 retry,
 and gave
@@ -46,11 +49,19 @@ FF), clock slew (45.1 ps at TT), routing, DRC, LVS, IR drop, equivalence
 and the bench pass, and so does every check of the project's own. The
 record failed because it held release 1.1's figures, and a run with
 `--record` on r23's build renewed runs/signoff.csv with r23's. The
-electrical miss is listed in signoff/pending: 16 test enable pins of
-cloned clock gates reach 0.3368 ns of slew at FF against 0.32 ns (see
-Open below). With that row and the renewed record, a sign-off run of
-r23's build gave
+electrical miss, 16 test enable pins of cloned clock gates at 0.3368 ns
+of slew at FF against 0.32 ns (see Open below), was listed in
+signoff/pending for that run, and with that row and the renewed record a
+sign-off run of r23's build gave
 `SIGNOFF OPEN maracayo_ckc (not signed off): 28 passed; open: electrical`.
+Run r24, `make signoff THREADS=8` in a clean clone of e8fd8f5, whose ECO
+reads each corner's extraction and repairs electrical misses, was stopped
+in its ECO, because its first pass left that net over the limit; the
+ECO's load split of 1467b0c, run once as the second pass's repair and
+route on r24's database after its first pass (r24b), left no pin over a slew, capacitance or fanout
+limit at SS, TT or FF on the ECO's extraction (runs/r24_make_signoff.rst).
+No clean run of main has been signed off since, and signoff/pending is
+empty.
 Release 1.1 stays buildable from f13d1f1 and stays the release until a
 release 1.2 run passes.
 
@@ -156,15 +167,30 @@ Open, each with its figure and cause:
   Since 38d6c7d the ECO puts a delay cell in front of such a pin where its
   setup has room. In r23 that step placed 15 cells and left 12 pins, whose
   setup was under 60 ps; the hold cells of r23 were not counted by class.
-- Test enable slew (signoff/pending): in r23, 7 pins at TT and 16 at FF
-  are over the 0.32 ns slew limit, worst 0.3368 ns at FF on
-  `u_input.gen_entry[5].gen_slice[7].u_gate.u_cell_clone_2/SE`, in both
-  modes. All are SE pins of cloned clock gates on one net, which one
-  BUFx24 drives to 75 gate SE pins over 33.5 fF of routed wire, so the
-  wire's resistance sets the slew. The net was buffered on placement
-  estimates after the tree, and no later stage buffers it on routed wires
-  (r21b had one such pin at 0.3232 ns at SS). It needs repeaters placed
-  along the gates, which no stage adds yet.
+- Test enable slew: r23 failed sign-off on 16 test enable (SE) pins of
+  cloned clock gates at FF (worst 0.3368 ns on
+  `u_input.gen_entry[5].gen_slice[7].u_gate.u_cell_clone_2/SE`) and 7 at
+  TT, against 0.32 ns, in both modes, all on one net that a BUFx24 drives
+  to 75 gate SE pins over routed M2 and M3 wire. The ECO never saw them:
+  with SS and FF loaded in one session, one `read_spef` gave FF other
+  parasitics than sign-off's (308.6 against 336.8 ps at that pin), TT was
+  not loaded, and the ECO's judge step asked only for setup, hold and
+  route violations. Since 3f77fa7 the ECO and the trim read each corner's
+  extraction, load SS, TT and FF, and the ECO repairs while a pin is over
+  a slew, capacitance or fanout limit (runs/r24_make_signoff.rst). In r24
+  the ECO's first repair then gave the net a new BUFx24 driver on the
+  global route's estimate, and the routed net reached 0.3889 ns at FF
+  (30 pins over). Since 1467b0c the ECO's repair splits the loads of such
+  a net by place into groups of at most 16, each behind a BUFx4.
+  Run once as the second pass's repair and route on r24's database (r24b),
+  it left no pin over a limit at SS, TT or FF on the ECO's extraction; the
+  highest SE slew of any clock gate was then 308.8 ps at SS, on a 40-load
+  net of the same chain that is under the limit and so not split. The
+  ECO's last pass is a swap step, so a net that the second pass's route
+  leaves over a limit gets only its driver swapped, and its pins are named
+  in the final report's warnings (FLW 939). No clean `make signoff` has
+  run with these changes, so the item stays open; signoff/pending is
+  empty, so such a miss fails sign-off.
 - The Liberty models of release 1.1 are wrong on every output. Their
   clock-to-output arcs read 10.7 to 16.8 ps late at SS and 5.9 to 11.5 ps
   late at FF, because the model session had already timed the port drivers
@@ -182,9 +208,10 @@ Open, each with its figure and cause:
   SS and FF (`handoff compare: 64 figures, 0 failed`). The models carry no derate and no clock uncertainty. The SRAM views are
   typical only, so paths through the SRAMs, the SRAM power and the IR drop
   are estimates, and the GDS holds no SRAM layout, because the kit has none.
-- The ECO's swap step reads slew with both corners loaded, which misses FF
-  slews; its repair's 10% slew margin cleared them (worst 0.273 ns at FF in
-  r16).
+- Release 1.1's flow read the routed extraction once with SS and FF
+  loaded, which gave FF other parasitics than sign-off's; its repair's 10%
+  slew margin kept r16 clear (worst 0.273 ns at FF). Main reads it once
+  for each corner since 3f77fa7.
 - DRT-1231 came on the block in r21's ECO route, on a scan enable pin the
   repair had not touched. The retry of that time routed again in the same
   session, which kept the failed step's partial wires, so 4,178 violations
