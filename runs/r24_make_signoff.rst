@@ -140,8 +140,7 @@ any clock gate's SE pin as 308.8 ps, at SS on
 ``u_erasure.u_gate.u_cell_clone_6/SE``, a net of 40 loads under a BUFx24
 in the same chain from the port, which is under the limit and so not
 split. Setup at -5.4 ps is what the third pass's swap step of a full ECO
-would take up; it was not run here, nor the trim, the finishing stage or
-sign-off.
+takes up (section 5).
 
 The picture shows the net's routed wires on r24's database after its
 first pass (left: one net of 75 gate SE pins, driver in red) and after
@@ -153,15 +152,68 @@ net_picture.py.
 .. image:: pictures/r24b_se_nets.png
    :width: 640
 
-5 Not done
+5 Run r24c
 ==========
 
-r24 and r24b are not a clean ``make signoff`` of one commit: r24 was
-stopped in its ECO, and r24b ran two of the ECO's steps on its database.
-No trim, finishing stage, sign-off run or check of the project's own ran
-on r24b's result, and the clean run of 1467b0c or later is open. The
-ECO's last pass is a swap step, so a net that the second pass's route
-leaves over a limit gets only its driver swapped before the ECO ends; its
-pins are then named in the final report step's warnings (FLW 939). The
-split takes nets over the limit only: nets under it, such as the 40-load
-net at 308.8 ps, are left as they are.
+r24c takes r24b's database on by hand, with the scripts of efead96: the
+ECO's third swap step and its report step (as ``make run`` steps of
+eco.tcl), the trim's plan and apply steps, the finishing stage
+(``do-finish``, ``do-gds``) and then ``make signoff-run THREADS=8`` in the
+same clone. The swap step made 2 swaps (setup -5.4 to +13.0 ps, no pin
+over a limit), and the trim took the clk flops from 52.3 to 28.0 ps of
+spread at SS with 521 clock cells to SLVT, ending at setup +22.2 ps and
+hold +5.3 ps on its own extraction. The sign-off run gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 215 s
+   PASS  slack        42 of 42 items passed, 217 s
+   PASS  clocks       16 of 16 items passed, 999 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The highest slew of any pin is 0.3088 ns at SS, 0.3041 ns at TT and
+0.3055 ns at FF, each at ``u_erasure.u_gate.u_cell_clone_6/SE`` (limit
+0.32 ns), from the sign-off run's max_slew reports. The record compared
+r24c with r23's figures in runs/signoff.csv and was not renewed, since
+r24c is not a clean run. Of the project's checks, the floorplan check on
+the final database, the chains check, the slice measure (100.0% of 3,072
+within 1 um), the SLVT share (11.9% of 74,401 cells) and the scan shift
+simulation passed on r24c's result; their bad inputs, the hand-off views
+and the models' comparison were not run.
+
+=====================================  ====================  ====================
+Figure                                 r23                   r24c
+=====================================  ====================  ====================
+Setup WNS, SS / TT / FF                +17.6 / +123.9 /      +22.2 / +122.9 /
+                                       +174.5 ps             +174.2 ps
+Hold WNS, SS / TT / FF                 +24.1 / +14.8 /       +24.3 / +13.9 /
+                                       +7.7 ps               +5.3 ps
+Highest data slew (limit 0.32 ns)      0.3368 ns at FF       0.3088 ns at SS
+Clock slew at TT (limit 60 ps)         45.1 ps               45.1 ps
+Spread, clk flops, SS late             28.1 ps               26.9 ps
+Mean clk arrival, port registers, SS   373.9 ps              374.5 ps
+Port skew at SS                        14.2 ps               14.9 ps
+Placed cells, cell area                74,489, 11,788 um2    74,401, 11,780 um2
+SLVT share                             11.9%                 11.9%
+Wire                                   955,519 um            955,575 um
+Power at the workload, TT              66.73 mW              66.70 mW
+Clock power at the workload            8.69 mW               8.67 mW
+IR drop, VDD                           2.26%                 2.26%
+=====================================  ====================  ====================
+
+.. image:: pictures/r24c_route.png
+   :width: 640
+
+6 Not done
+==========
+
+r24, r24b and r24c are not a clean ``make signoff`` of one commit: r24 was
+stopped in its ECO, r24b ran two of the ECO's steps on its database by
+hand, and r24c the rest. The clean run of efead96 or later, and the
+record's renewal on it, are open. The ECO's last pass is a swap step, so
+a net that the second pass's route leaves over a limit gets only its
+driver swapped before the ECO ends; its pins are then named in the final
+report step's warnings (FLW 939). The split takes nets over the limit
+only: nets under it, such as the 40-load net at 308.8 ps, are left as
+they are.

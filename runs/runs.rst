@@ -47,6 +47,7 @@ r21b   6ffea29    sign-off [25]_       +8.9      0.0       +6.7    0         0  
 r23    f27f3bc    sign-off [26]_       +17.6     0.0       +7.7    0         0      74,489         11,788
 r24    e8fd8f5    ECO [27]_            -13.2     -0.0235   +2.5    0         0      n/a            n/a
 r24b   1467b0c    ECO [28]_            -5.4      -0.0054   +2.5    n/a       0      n/a            n/a
+r24c   efead96    sign-off [29]_       +22.2     0.0       +5.3    n/a       0      74,401         11,780
 =====  =========  ===================  ========  ========  ======  ========  =====  =============  ========
 
 .. [1] From a global-route probe on the placed database before the clock tree,
@@ -153,6 +154,10 @@ r24b   1467b0c    ECO [28]_            -5.4      -0.0054   +2.5    n/a       0  
 .. [28] The ECO's repair and route steps of 1467b0c, with the load split,
    run once on r24's database after its first pass; figures from the
    ECO's extraction after that route. Not a clean ``make signoff``.
+.. [29] r24b's database through the ECO's third swap and report steps,
+   the trim and the finishing stage by hand, then the sign-off run:
+   SIGNOFF PASS, highest data slew 0.3088 ns at SS. Not a clean ``make
+   signoff``; the record was not renewed.
 
 2 Records
 =========
@@ -208,5 +213,6 @@ r24b   1467b0c    ECO [28]_            -5.4      -0.0054   +2.5    n/a       0  
   under each clock gate, which took the clock slew at TT to 45.1 ps, and
   the test enable slew of the cloned gates.
 * ``r24_make_signoff.rst``: the ECO's view of the fast corner with one
-  extraction read, TT and electrical misses in the ECO, and the load split
-  of a net over the slew limit on its routed wires.
+  extraction read, TT and electrical misses in the ECO, the load split of
+  a net over the slew limit on its routed wires, and r24c, the build taken
+  on by hand to a sign-off run that passed.

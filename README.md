@@ -58,9 +58,16 @@ Run r24, `make signoff THREADS=8` in a clean clone of e8fd8f5, whose ECO
 reads each corner's extraction and repairs electrical misses, was stopped
 in its ECO, because its first pass left that net over the limit; the
 ECO's load split of 1467b0c, run once as the second pass's repair and
-route on r24's database after its first pass (r24b), left no pin over a slew, capacitance or fanout
-limit at SS, TT or FF on the ECO's extraction (runs/r24_make_signoff.rst).
-No clean run of main has been signed off since, and signoff/pending is
+route on r24's database after its first pass (r24b), left no pin over a
+slew, capacitance or fanout limit at SS, TT or FF on the ECO's
+extraction. Taken on by hand from there through the ECO's last swap
+step, the trim and the finishing stage with the scripts of efead96, the
+build (r24c) gave
+`SIGNOFF PASS maracayo_ckc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+in a sign-off run, with setup +22.2 ps at SS, hold +5.3 ps at FF and the
+highest data slew 0.3088 ns at SS (runs/r24_make_signoff.rst). r24 to
+r24c are not one clean `make signoff`, so main is not signed off; that
+run and the record's renewal on it are open, and signoff/pending is
 empty.
 Release 1.1 stays buildable from f13d1f1 and stays the release until a
 release 1.2 run passes.
@@ -128,7 +135,8 @@ Open, each with its figure and cause:
   setup at SS and +6.7 ps of hold at FF (aim: +15 ps of setup), after
   1,343 SLVT swaps in the ECO (r16: 1,489), and draws 66.65 mW at the
   workload (r16: 66.28 mW; aim below 64 mW). r23 has +17.6 ps of setup
-  at SS and +7.7 ps of hold at FF and draws 66.73 mW.
+  at SS and +7.7 ps of hold at FF and draws 66.73 mW; r24c has +22.2 ps
+  and +5.3 ps and draws 66.70 mW.
 - The ECO's reroute took two courses from the same inputs, r13 and r16
   one (+6.3 ps of setup before the trim) and r14 another (+3.7 ps). Its
   repair dropped the wires of about 1,100 unchanged nets besides the 593
@@ -183,9 +191,11 @@ Open, each with its figure and cause:
   (30 pins over). Since 1467b0c the ECO's repair splits the loads of such
   a net by place into groups of at most 16, each behind a BUFx4.
   Run once as the second pass's repair and route on r24's database (r24b),
-  it left no pin over a limit at SS, TT or FF on the ECO's extraction; the
-  highest SE slew of any clock gate was then 308.8 ps at SS, on a 40-load
-  net of the same chain that is under the limit and so not split. The
+  it left no pin over a limit at SS, TT or FF on the ECO's extraction, and
+  the build taken on by hand from there (r24c) passed sign-off's
+  electrical check at every corner in both modes; the highest slew is
+  0.3088 ns at SS, at a gate's SE pin on a 40-load net of the same chain
+  that is under the limit and so not split. The
   ECO's last pass is a swap step, so a net that the second pass's route
   leaves over a limit gets only its driver swapped, and its pins are named
   in the final report's warnings (FLW 939). No clean `make signoff` has
