@@ -270,7 +270,7 @@ and mutants, the testbench at LANES 5, the four-state reset check, the
 starvation release check (Maracayo-CKC Specification, section 17.5), the flow
 through the floorplan, the early sign-off run on the floorplan database and
 the floorplan check, each check of the project's own also on a bad input.
-It took 8 minutes 39 seconds from a clean clone of e644b05 with an empty
+It took 9 minutes from a clean clone of the tree of efead96 with an empty
 build folder and an empty HOME, most of it in synthesis and the mutants. Other targets: `make model` (Murphi models, outside CI),
 `make synth`, `make floorplan`, `make place`, `make route`, `make final`,
 `make picture`, `make unit-picture`, `make route-picture`, `make handoff`,
